@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan.
+Each row gives a failing case that they worked through, its severity, the fix that the specification now carries, and the test or run that covers it.
+Rows R1 to R12 come from the first review of the plan, and rows S1 to S5 from a second reading of the plan and the requirements.
+A run named in the last column is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The start-up load wrote through the only write port into the shadow bank, so the first step read words that were never written and a sweep overwrote the load.
+     - serious
+     - LOAD writes the active bank through port B.
+     - ``load_first``
+   * - R2
+     - A strobe dropped during a stalled step left its currents in the FIFO, so every later step used the previous step's currents without any flag.
+     - serious
+     - Strobes claim blocks of 32 currents in order, and a dropped strobe's block is discarded. Current beats carry their column index, and ``inj_load`` marks inverse entries.
+     - ``overrun``
+   * - R3
+     - Picking the lowest two toggles starved switch 41 while switches 0 and 1 toggled every step, and a disabled switch took an event slot.
+     - serious
+     - ENABLE masks the toggles, STATE changes only for applied events, the pick rotates, and DEFERRED reports the rest.
+     - ``events``
+   * - R4
+     - A strobe between the two half-word writes of a descriptor applied a mix of old and new fields, and a new r for a switch that was on removed a different conductance than was added.
+     - serious
+     - The low half is staged and the word is written with the high half. A write to a switch on in STATE is refused.
+     - ``csr``
+   * - R5
+     - Two switches that isolate a node gave det(M) = 0, and the update saturated Z for good. Sweep saturation had no flag.
+     - serious
+     - The determinant check skips the update and sets SINGULAR. Every saturation sets a lane flag that reaches STATUS.
+     - ``singular``, ``saturate``
+   * - R6
+     - A main reset just before the host sampled a read cleared the acknowledge through the other domain, and a toggle handshake completed a transfer with stale data.
+     - moderate
+     - Level request and acknowledge that return to idle when either side resets. ``csr_ack`` and ``csr_rdata`` are reset only by ``rst_csr_n``.
+     - ``reset_main``, ``reset_csr``
+   * - R7
+     - M^-1 needs four mantissas and their exponents, which do not fit one 64-bit beat, and M is not symmetric after rounding.
+     - moderate
+     - INVERSE takes two beats, one column of Q each, with all four entries.
+     - ``workload`` (bit-exact with the model over many updates)
+   * - R8
+     - With one lane, a lane owns eight rows, but the plan fixed a 2-bit row field, a 256-word SRAM and four accumulators.
+     - moderate
+     - Rows per lane, the SRAM size and the accumulator count follow from 8 / LANES.
+     - elaboration and model comparison at LANES = 1
+   * - R9
+     - The 32 x 24 product in one stage left 0.32 ns at the slow corner, less than the operand delivery.
+     - serious
+     - Operand registers at the multiplier, and the multiply split at the carry-save outputs.
+     - placed timing of the partition at the slow corner
+   * - R10
+     - SRAM input hold of 0.3 to 1.0 ns at the slow corner failed on about 630 pins when the SRAM clock came from the register tree.
+     - serious
+     - Each SRAM clock pin gets its own early branch, which also gives the read path that time.
+     - clock-tree runs with SRAM pin hold reported at both corners before repair
+   * - R11
+     - Counting top cells at 16 um2 left 6.4 um2 for each cell beside the 3,150 flops.
+     - moderate
+     - Top area estimated with flops at their scan size, spine and die derived again after the first synthesis.
+     - top floorplan from the first synthesis
+   * - R12
+     - The cycle budget left out normalisation, multiplier stages and the drain, so its margin was 28 cycles, not 44.
+     - moderate
+     - A cycle-exact table in the specification, and the testbench measures the step.
+     - ``workload`` (``FIGURE step_cycles``)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One switch opens as another closes on two uncoupled 10 ohm ports with r = 0.1 ohm. A shared exponent for Q rounds the small entry to 0.098999, so the port is stored as 0.1001 ohm and later becomes about -102 ohm.
+     - serious
+     - Every entry of Q and every w value has its own exponent, and products are aligned before accumulation.
+     - ``precision``, model test against double precision
+   * - S2
+     - Z[m][m] = 900.1 with a full scale of 1024 needs 1300.2 between the two subtractions of the sweep, clamps, and ends at 423.9 instead of 700.1.
+     - serious
+     - The sweep keeps 14 extra fraction bits in the 48-bit accumulator, which leaves two guard bits.
+     - ``precision``, model test against double precision
+   * - S3
+     - In an H-bridge, opening both high-side switches isolates the load. The pair fails the check, the pick starts again from the last applied index, and the well-conditioned low-side pair is never applied.
+     - serious
+     - The pick rotates from the last picked index, applied or not.
+     - ``singular``
+   * - S4
+     - A load that reaches the stream one cycle after a strobe stands in front of that step's currents. The step waits for its currents and the load waits for the step.
+     - serious
+     - A step that reaches the solve without its currents while a load waits at the head of the stream ends without voltages, sets ABORTED, and its currents are discarded.
+     - ``abort``
+   * - S5
+     - A descriptor write to a switch that the running step is turning on is accepted, because STATE changes only at SWAP. The switch is later removed with a different r.
+     - moderate
+     - A write to a switch picked by the running step is held until the step ends and is then checked against the new STATE.
+     - ``csr``
+
+Not found faulty: the partition outline and SRAM fit at 1.5:1, the pin count on the free pin edge, the register port in the 40 um channel, the top port budgets, the SRAM read path, the IR-drop shares, the scan bypass and chain rules, the first access after each reset, and the ECO's low-density strip.

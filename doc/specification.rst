@@ -1,0 +1,322 @@
+gaida-nsu specification
+=======================
+
+gaida-nsu is the switching-network solver of a power-electronics hardware-in-the-loop simulator.
+It keeps Z, the inverse of the 32-node conductance matrix of the simulated network, in 32-bit fixed point.
+On every step strobe it compares the 64 switch gates with the state that Z represents, applies up to two switch events to Z as a rank-2 update, and then solves v = Z i for the 32 node voltages.
+The target is IHP SG13G2 at 140 MHz (7.14 ns), and a step with up to two events must finish within 544 cycles, back to back.
+
+The design has two levels.
+``nsu_top`` holds the step control, the register port, the two 64x64 SRAMs and the broadcast spine.
+``nsu_partition`` is hardened once and placed four times (``u_partition0`` to ``u_partition3``).
+Each partition owns eight rows of Z, split over ``LANES`` lanes (set to 2) with a two-port SRAM each.
+
+Port and register behaviour is given in the interface document (gaida-nsu interface).
+The bit-exact model (``model/nsu_model.py``) implements every rule of this document, and where the two disagree the document wins.
+
+Arithmetic
+----------
+
+Network update
+~~~~~~~~~~~~~~
+
+A switch k joins node a and node b (or ground) with a conductance step g.
+Closing it adds g u u^T to the conductance matrix (u = e_a - e_b), and opening it subtracts the same term.
+For the events of one step, U = [u0 u1] and D = diag(s0 g0, s1 g1), where s is +1 for a closing and -1 for an opening switch.
+The Woodbury identity gives
+
+    Z' = Z - C Q C^T, with C = Z U (32 x 2), M = D^-1 + U^T C (2 x 2) and Q = M^-1.
+
+The descriptor stores r = 1/g, so D^-1 = diag(s0 r0, s1 r1) needs no division.
+Z is symmetric in exact arithmetic, so the right factor U^T Z is taken as C^T.
+A step with one event uses the same path with the second column of C zero and M = [[M00, 0], [0, 1]].
+
+Number formats
+~~~~~~~~~~~~~~
+
+All values are two's complement integers.
+The host chooses the scale of Z (ohm per LSB) and of the currents, and r uses the scale of Z.
+
+=============  ======  ===============================================
+Quantity       Bits    Notes
+=============  ======  ===============================================
+Z entry        32      SRAM word
+r              32      descriptor, 1 to 2^31 - 1
+C entry        32      saturated difference of two Z entries
+M entry        32      saturated to the symmetric range +-(2^31 - 1)
+det(M)         64      exact
+Q entry        24 + 8  mantissa mq and signed exponent eq, Q = mq 2^eq
+w entry        24 + 5  mantissa mw and shift sw, w = mw 2^(sw - 24)
+current i      24      injection beat bits 23:0
+accumulator    48      saturating
+voltage        24      saturated
+=============  ======  ===============================================
+
+The following helper functions define the rounding exactly.
+
+- ``sat(x, n)`` clamps x to [-2^(n-1), 2^(n-1) - 1] and sets the saturation flag of the unit when it clamps.
+- ``ssat32(x)`` clamps x to [-(2^31 - 1), 2^31 - 1] so that its negation fits in 32 bits.
+- ``align(p, k)`` is ``sat(p * 2^k, 48)`` for k >= 0 and ``floor(p / 2^-k)`` for k < 0 (an arithmetic right shift).
+  The MAC clamps k to [-63, 48], which changes no result because p has 56 bits.
+- ``norm(x, n)`` returns the smallest s >= 0 for which ``floor(x / 2^s)`` lies in [-2^(n-1), 2^(n-1) - 1], and that quotient as the mantissa.
+- ``lg(x)`` is floor(log2 |x|) for x != 0.
+
+Gather
+~~~~~~
+
+For each row i and event k, with b_ground marking an event to ground:
+
+    C[i][k] = sat(Z[i][a_k] - (b_ground_k ? 0 : Z[i][b_k]), 32)
+
+For a step with one event, C[i][1] = 0.
+
+Correction matrix and its inverse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top forms M from the pulled rows of C, with Cr[n][l] the entry of row n and column l:
+
+    M[k][l] = ssat32((k == l ? s_k r_k : 0) + Cr[a_k][l] - (b_ground_k ? 0 : Cr[b_k][l]))
+
+For one event, M[0][1] = M[1][0] = 0 and M[1][1] = 1.
+Then, exactly:
+
+    det = M[0][0] M[1][1] - M[0][1] M[1][0]
+
+The determinant check fails, and the step is SINGULAR, when det = 0 or when lg(det) < lg(Mmax) + 4.
+Mmax is the entry of M with the largest magnitude for two events and 1 for one event.
+The check asks that the smaller singular value of M be at least 16 LSB of Z, because below that the rounding of Z decides the update.
+It also bounds every entry of Q to at most 2^-4 in magnitude.
+
+The reciprocal works on the normalised magnitude of det:
+
+    L  = lg(det)
+    dm = L >= 23 ? floor(|det| / 2^(L - 23)) : |det| * 2^(23 - L)       (2^23 <= dm < 2^24)
+    rc = floor((2^47 - 1) / dm)                                          (2^23 < rc < 2^24)
+
+so that 1/|det| is close to rc 2^-(L + 24).
+``nsu_reciprocal`` forms rc by restoring division, one quotient bit per cycle.
+With adj = [[M11, -M01], [-M10, M00]] and sd the sign of det, each entry of Q is
+
+    P[k][l]   = sd adj[k][l] rc                     (56 bits, exact)
+    s, mq     = norm(P[k][l], 24)
+    eq[k][l]  = s - L - 24
+
+Row scaling
+~~~~~~~~~~~
+
+Each lane forms the scaled row w[i] = C[i] Q of each of its rows, in the 48-bit accumulator with 24 fraction bits:
+
+    acc      = sat(align(C[i][0] mq[0][l], eq[0][l] + 24) + align(C[i][1] mq[1][l], eq[1][l] + 24), 48)
+    sw, mw   = norm(acc, 24)                        (0 <= sw <= 24)
+
+so that w[i][l] = mw 2^(sw - 24).
+Each w value keeps its own shift, so a small correction is not rounded away next to a large one in the same step.
+
+Sweep
+~~~~~
+
+The sweep keeps Z with 14 extra fraction bits in the accumulator, which leaves two guard bits above the 32-bit range.
+An intermediate value outside the range of Z therefore does not clamp between the two subtractions.
+For each entry of a lane's rows:
+
+    acc   = sat(Z[i][j] 2^14 - align(mw[i][0] C[j][0], sw[i][0] - 10), 48)
+    acc   = sat(acc - align(mw[i][1] C[j][1], sw[i][1] - 10), 48)
+    Z'    = sat(floor(acc / 2^14), 32)
+
+The write-back truncates.
+Z' goes to the shadow copy, and SWAP makes the shadow copy active in every lane at once.
+
+Solve
+~~~~~
+
+The solve runs in column order.
+For j = 0 to 31, current i_j is broadcast once, and every lane adds the product for each of its rows:
+
+    acc[i] = sat(acc[i] + align(Z[i][j] i_j, -8), 48)           (acc[i] starts at 0 for j = 0)
+
+When the last product has been added, each accumulator is scaled by the SCALE shift sh (0 to 31) with rounding half up:
+
+    v[i] = sat(sh == 0 ? acc[i] : floor((acc[i] + 2^(sh - 1)) / 2^sh), 24)
+
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+Every ``sat`` in a lane (gather, row scaling, sweep, write-back, solve, voltage scaling) sets the lane's saturation flag.
+The partition reports the flag with every PULL and clears it when reporting, so each event is passed to the top once.
+``ssat32`` in the top sets the same STATUS bit (SATURATED).
+
+Accuracy
+~~~~~~~~
+
+The model compares the fixed-point result with a double-precision solve over random networks.
+The error figures and the run that gives them are in the verification section.
+
+Events
+------
+
+The previous-state register (STATE) holds the gate state that Z represents.
+Only applied events change it, and a load sets it to the base state.
+
+At an accepted strobe the top computes the toggle vector (gate_state XOR STATE) AND ENABLE.
+The pick scans the toggle vector upward from the switch after the last picked index, wrapping from 63 to 0, and takes the first two toggles found as event 0 and event 1.
+The last picked index then moves to the last event taken, whether or not the step applies it.
+Because of that rule, a pair of events that fails the determinant check does not block the other toggles, and it is picked again only after every other pending toggle has had its turn.
+The last picked index is 63 after reset, so the first scan starts at switch 0, and a load does not change it.
+When more than two toggles are found, the rest stay pending for later steps and DEFERRED is set.
+
+An event is a closing (s = +1) when the new gate bit is 1, and an opening (s = -1) otherwise.
+A step with no event skips the update and goes straight to the solve.
+A step whose determinant check fails skips the sweep and SWAP, leaves STATE unchanged, sets SINGULAR and still solves with the old Z.
+Otherwise SWAP applies both events, and STATE takes the new gate bits of the picked switches.
+
+Step schedule
+-------------
+
+The partitions run in lockstep under commands that the top sends on the broadcast bus.
+The top sends every command to all four partitions in the same cycle through one register station opposite each partition.
+
+Partition commands
+~~~~~~~~~~~~~~~~~~
+
+==  =========  ====================================  ============================================================  =====================================
+Op  Command    bcast_index                           bcast_data                                                    Action
+==  =========  ====================================  ============================================================  =====================================
+1   LOAD       row (9:5), column (4:0)               entry (31:0)                                                  the owning lane writes its active bank
+2   GATHER     second event present (0)              a0 (4:0), b0 (9:5), ground0 (10), a1 (20:16), b1 (25:21),     every lane gathers C for its rows
+                                                     ground1 (26)
+3   PULL       voltage (9), row (4:0) or pair (3:0)  none                                                          the owning partition returns one beat
+4   INVERSE    beat (0)                              column l of Q: eq[0][l] (7:0), mq[0][l] (31:8),               beat 1 starts the row scaling
+                                                     eq[1][l] (39:32), mq[1][l] (63:40)
+5   COLUMN     column (4:0)                          C[j][0] (31:0), C[j][1] (63:32)                               every lane sweeps column j
+6   CURRENT    column (4:0)                          current (23:0)                                                every lane accumulates column j
+7   SWAP       none                                  none                                                          every lane swaps its banks
+8   SCALE      none                                  shift (4:0)                                                   every lane scales its accumulators
+==  =========  ====================================  ============================================================  =====================================
+
+Other op codes are ignored.
+Global row n belongs to partition n[4:3], lane n[2] and lane row n[1:0] (with one lane, lane row n[2:0]).
+A PULL of a row returns C[n][0] in bits 31:0 and C[n][1] in bits 63:32.
+A PULL of voltage pair m returns v[2m] in bits 23:0 and v[2m + 1] in bits 47:24, with bits 63:48 zero.
+``ret_flags`` carries the lane saturation flags in bits 1:0 and the partition's own ``partition_id`` in bits 3:2.
+
+The partition answers a PULL a fixed number of cycles after the command reaches its pins, and keeps no busy state.
+The top must keep the minimum spacing between commands that the partition's pipeline needs, listed below for two lanes.
+
+===================================================  ===============================
+Command followed by                                  Minimum spacing (cycles)
+===================================================  ===============================
+GATHER then PULL of a row                            gather length (partition table)
+INVERSE beat 1 then the first COLUMN                 row scaling length
+COLUMN then COLUMN                                   8 (4 rows x 2 products)
+last COLUMN then SWAP                                sweep drain
+SWAP then the first CURRENT                          1
+CURRENT then CURRENT                                 4 (4 rows)
+last CURRENT then SCALE                              solve drain
+SCALE then PULL of a voltage pair                    scaling length
+===================================================  ===============================
+
+The RTL states each of these lengths as a named constant, and the cycle table of a step below counts them.
+
+Phases of a step
+~~~~~~~~~~~~~~~~
+
+A step with two events runs these phases in order.
+
+#. Strobe register, toggle compare and pick.
+#. Two descriptor reads from the descriptor SRAM.
+#. GATHER, and the gather in every lane (16 reads per lane over both SRAM ports).
+#. PULL of the rows that M needs (up to four), through the return registers.
+#. M, its determinant and the check, with the three-stage 32 x 32 multiplier.
+#. Normalisation, the 24-cycle reciprocal and the four products of Q.
+   The 32 rows of C are pulled into the column SRAM meanwhile.
+#. INVERSE in two beats, and the row scaling in every lane.
+#. The sweep, one COLUMN every 8 cycles, read from the column SRAM.
+#. SWAP.
+#. The solve, one CURRENT every 4 cycles.
+   It starts only when the step's 32 currents are in the FIFO.
+#. SCALE, 16 voltage PULLs and the east output register.
+
+The plan's budget for these phases was 515 cycles against 544.
+The cycle-exact table, with every register station and multiplier stage, is kept with the RTL in the section Cycle table and measured by the testbench.
+
+Cycle table
+~~~~~~~~~~~
+
+Filled in from the RTL constants at the first complete simulation.
+
+Errors and special cases
+------------------------
+
+Every error sets a sticky bit in STATUS, which the host clears by writing 1 to it.
+A bit that is set and cleared in the same cycle stays set.
+
+- DEFERRED: a step found more than two enabled toggles.
+- OVERRUN: a strobe arrived while a step or a load was running. The strobe is dropped and its 32 currents are discarded.
+- INDEX: a current beat carried a column index (bits 28:24) other than its position in its block of 32. The beat is used as it is.
+- SINGULAR: the determinant check failed.
+- SATURATED: a saturation in a lane or in the top.
+- REFUSED: a descriptor write was refused.
+- ABORTED: a step was ended without voltages so that a waiting load could start.
+
+Currents and strobes
+~~~~~~~~~~~~~~~~~~~~
+
+Every strobe that the top samples claims the next block of 32 current beats that no earlier strobe has claimed.
+A strobe that starts a step takes its block for the solve.
+A strobe that is dropped (a step or a load running, or CONTROL.RUN clear) has its block discarded as the beats arrive or from the FIFO.
+Only the dropped strobes of a running step or load set OVERRUN.
+
+Load
+~~~~
+
+The inverse is loaded through the injection stream with ``inj_load`` set, 1,024 entries in row-major order.
+A load starts only between steps, writes the active bank of every lane, and on its last beat copies the base state (BASE) into STATE.
+A strobe sampled in the same cycle as the first load beat leaves the input register wins, and the load then waits for that step to end.
+
+A load beat at the head of the stream can block the currents of the running step, since they are behind it in the same ordered stream.
+When the running step reaches the solve without its 32 currents and the head of the stream is a load beat, the step ends without voltages and sets ABORTED, the load starts, and the step's block of currents is discarded when it arrives.
+The update of an aborted step has already been applied by then, and the load overwrites it.
+
+Descriptor writes
+~~~~~~~~~~~~~~~~~
+
+A descriptor is written as two half-words through the register port.
+The low half (r) is held in one staging register, and the high half writes the whole 64-bit word.
+A write of the high half is refused, and sets REFUSED, when the switch is on in STATE or the staged r is not positive.
+A write of the high half to a switch that the running step has picked is held, with no acknowledge, until the step ends, and is then checked against the new STATE.
+This stops a change of r between the turn-on and the turn-off of one switch, which would leave part of its conductance in Z.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously.
+Each domain releases its own reset through a two-stage reset synchroniser.
+In scan mode the synchronisers are bypassed and the resets are held inactive, so shift never resets a flop.
+
+=============  ========================================================  ==============================
+Reset          Clears                                                    Minimum assertion
+=============  ========================================================  ==============================
+rst_n          every register in the clk domain, both levels             4 cycles of clk and 3 of clk_csr
+rst_csr_n      the register port's clk_csr side (csr_ack, csr_rdata)     4 cycles of clk_csr and 3 of clk
+=============  ========================================================  ==============================
+
+The minimum covers the two-stage synchroniser of each side of the register-port handshake, so that the other side has seen the handshake return to idle before the reset ends.
+
+A reset of the clk domain alone stops any step or load, empties the current FIFO, and clears STATUS, CONTROL, SCALE, BASE, ENABLE, STATE and the partitions' bank selects.
+The SRAM contents are kept but are not valid until the next load.
+``inj_ready`` and ``volt_valid`` are low during the reset and for the two cycles of the reset synchroniser after it.
+A register-port request that meets this reset is not acknowledged until the reset has ended, and is then carried out.
+
+A reset of the clk_csr domain alone abandons the register transfer in flight and clears ``csr_ack`` and ``csr_rdata``.
+The clk domain is not disturbed, steps go on, and the access of an abandoned transfer may or may not have been made.
+The port starts a new transfer only once the clk side has returned to idle.
+
+Floorplan and clocking
+----------------------
+
+To be derived again from the first synthesis.
+
+Verification
+------------
+
+To be completed with the testbench runs.

@@ -75,8 +75,11 @@ Correction matrix and its inverse
 
 The top forms M from the pulled rows of C, with Cr[n][l] the entry of row n and column l:
 
-    M[k][l] = ssat32((k == l ? s_k r_k : 0) + Cr[a_k][l] - (b_ground_k ? 0 : Cr[b_k][l]))
+    M[k][l] = ssat32((k == l ? s_k r_k : 0) + Cr[a_k][l] - (b_ground_k ? 0 : Cr[b_k][l]))    for (k, l) = (0, 0), (0, 1), (1, 1)
+    M[1][0] = M[0][1]
 
+Rounding leaves Z slightly unsymmetric, and an unsymmetric M would feed that part back into Z, where it grows from step to step.
+M is therefore symmetric, and so is Q (INVERSE still carries Q[1][0], equal to Q[0][1]).
 For one event, M[0][1] = M[1][0] = 0 and M[1][1] = 1.
 Then, exactly:
 
@@ -85,13 +88,14 @@ Then, exactly:
 The determinant check fails, and the step is SINGULAR, when det = 0 or when lg(det) < lg(Mmax) + 4.
 Mmax is the entry of M with the largest magnitude for two events and 1 for one event.
 The check asks that the smaller singular value of M be at least 16 LSB of Z, because below that the rounding of Z decides the update.
-It also bounds every entry of Q to at most 2^-4 in magnitude.
+For two events it also keeps every entry of Q below about 2^-3 in magnitude.
+For one event Q[0][0] is at most about 2^-4, and Q[1][1] = 1 meets a zero column of C.
 
 The reciprocal works on the normalised magnitude of det:
 
     L  = lg(det)
     dm = L >= 23 ? floor(|det| / 2^(L - 23)) : |det| * 2^(23 - L)       (2^23 <= dm < 2^24)
-    rc = floor((2^47 - 1) / dm)                                          (2^23 < rc < 2^24)
+    rc = floor((2^47 - 1) / dm)                                          (2^23 <= rc < 2^24)
 
 so that 1/|det| is close to rc 2^-(L + 24).
 ``nsu_reciprocal`` forms rc by restoring division, one quotient bit per cycle.
@@ -138,18 +142,52 @@ When the last product has been added, each accumulator is scaled by the SCALE sh
 
     v[i] = sat(sh == 0 ? acc[i] : floor((acc[i] + 2^(sh - 1)) / 2^sh), 24)
 
+The rounding sum needs 49 bits, because it must not wrap for the largest accumulator.
+
 Saturation flags
 ~~~~~~~~~~~~~~~~
 
 Every ``sat`` in a lane (gather, row scaling, sweep, write-back, solve, voltage scaling) sets the lane's saturation flag.
 The partition reports the flag with every PULL and clears it when reporting, so each event is passed to the top once.
 ``ssat32`` in the top sets the same STATUS bit (SATURATED).
+A flag raised by the row scaling or the sweep of an aborted step is reported by the first PULL of the next step, and so counts as that step's flag.
 
 Accuracy
 ~~~~~~~~
 
-The model compares the fixed-point result with a double-precision solve over random networks.
-The error figures and the run that gives them are in the verification section.
+We compare the model with a double-precision reference (``model/reference.py``) on random 32-node networks.
+Every node has 10 to 100 ohm to ground, and a spanning tree with 16 further branches of 1 to 10 ohm joins the nodes.
+The 64 switches have r of 0.5 to 5 ohm, and 16 of them go to ground.
+The LSB of Z is set so that the largest r plus twice the largest entry of Z with every switch open is 90 % of 2^31.
+Each step toggles zero to three random gates and injects currents uniform in +-2^20.
+The reference inverts the conductance matrix of STATE with the r that the descriptors hold.
+A float64 Woodbury update run alongside stays within 0.004 LSB of that inversion.
+The relative voltage error is the largest node error of a step divided by the largest node voltage of that step.
+
+Five runs of 2,000 steps (``python3 model/reference.py --steps 2000 --seeds 1 2 3 4 5``, about 20 s per seed) gave the following worst figures.
+
+==================  ======================  ==========================
+After               max abs(Z - Z_exact)    max relative voltage error
+==================  ======================  ==========================
+the first update    15 LSB
+200 steps           18,142 LSB              5.7e-5
+2,000 steps         135,124 LSB             5.7e-4
+==================  ======================  ==========================
+
+The error grows about linearly with the number of updates since the last load, so the host must reload Z often enough for the accuracy it needs.
+It comes mainly from the 24 fraction bits of w and the 24-bit mantissas of Q, which leave up to about 2^7 LSB of error in a large correction.
+A switch with a small r between nodes of high impedance then magnifies that error.
+With four separately formed entries of M, the same runs reached 4.8e6 LSB and 1.6e-2 (seeds 1 to 3), because the unsymmetric part of Z fed back through M.
+
+Two cases check the per-value shifts and the guard bits, with an LSB of 2^-21 ohm (full scale 1,024 ohm).
+Both are in the vector case ``precision`` and in ``model/test_model.py``.
+
+- Two uncoupled 10-ohm ports each have a 0.1-ohm switch to ground. Switch 0 opens in the step in which switch 1 closes, and switch 1 opens later. The ports come back at 10.0019 ohm and 10.0165 ohm. Opening a 0.1-ohm switch in front of 10 ohm multiplies the error of the closed state by about (1 + 10 / 0.1)^2, so 1 LSB there becomes about 5 mohm.
+- Node p has 600 ohm and node q 400 ohm to ground, and m joins n through 300 ohm. Switch n-p (0.1 ohm, on) opens while switch n-q (0.1 ohm) closes. Z[m][m] comes out at 700.1004 ohm against 700.1. A sweep that clamped to 32 bits between its two subtractions would give 423.9 ohm.
+
+In the second case each switch alone would leave m and n floating, and the smaller singular value of M is only about 20 LSB.
+Such a pair is computed well only while the error of Z is a few LSB, which holds right after a load.
+The same pair reversed in the next step gives Z[m][m] = 533 ohm against 900.1, with no flag.
 
 Events
 ------
@@ -166,7 +204,8 @@ When more than two toggles are found, the rest stay pending for later steps and 
 
 An event is a closing (s = +1) when the new gate bit is 1, and an opening (s = -1) otherwise.
 A step with no event skips the update and goes straight to the solve.
-A step whose determinant check fails skips the sweep and SWAP, leaves STATE unchanged, sets SINGULAR and still solves with the old Z.
+A step whose determinant check fails sends no INVERSE and skips the row scaling, the sweep and SWAP.
+It leaves STATE unchanged, sets SINGULAR and still solves with the old Z.
 Otherwise SWAP applies both events, and STATE takes the new gate bits of the picked switches.
 
 Step schedule

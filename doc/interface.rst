@@ -82,6 +82,9 @@ The port is a four-phase handshake on clk_csr.
 
 The port takes a request only when its previous handshake has returned to idle on both sides.
 An access takes a few cycles of each clock, and a descriptor access can wait for the step's own reads of the descriptor SRAM.
+With the nominal clocks, ``csr_ack`` rises on the third clk_csr edge after the edge that samples ``csr_req`` (later for a descriptor access that waits), and it falls on the first edge that samples ``csr_req`` low.
+A held descriptor write (section Descriptor) keeps ``csr_ack`` low until the step ends.
+``csr_rdata`` is not defined for a write.
 
 Registers
 ---------
@@ -107,6 +110,9 @@ Address    Name         Access  Contents
 
 Other addresses read as 0 and ignore writes.
 Every register resets to 0.
+A write of BASE_LO goes to a staging register, and a write of BASE_HI sets the base state to the new high half and the staged low half together.
+A read of BASE_LO or BASE_HI returns the committed base state, not the staging register, so a BASE_LO write is not seen in a read until BASE_HI has been written.
+The staged half is kept after the commit.
 
 Descriptor
 ~~~~~~~~~~
@@ -125,6 +131,11 @@ A write of the low half goes to a single staging register.
 A write of the high half writes the staged low half and the new high half together, unless it is refused (specification, section Descriptor writes).
 A read returns the half of the stored word, not the staging register.
 The descriptor SRAM is not reset, so a descriptor must be written before its switch is enabled.
+
+The staging register is shared by all 64 descriptors, resets to 0 and is kept after a high write.
+A high write therefore needs a low write after every reset of the clk domain, or it is refused because the staged r is 0.
+A refused write is acknowledged like any other write.
+Only a high write can be held, and ENABLE accesses never wait.
 
 STATUS
 ~~~~~~
@@ -145,6 +156,7 @@ Bit    Name        Set when
 
 Bits 6:0 are sticky and are cleared by writing 1 to them.
 A bit set and cleared in the same cycle stays set.
+Writes to BUSY and LOADING are ignored, and bit 7 and bits 31:10 read as 0.
 
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~

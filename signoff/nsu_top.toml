@@ -1,0 +1,40 @@
+include = "signoff/nsu_top.limits.toml"
+design = "designs/nsu_top.json"
+patience = 4
+
+[files]
+synth = "build/nsu_top/synth.v"
+odb = "build/nsu_top/final.odb"
+gds = "build/nsu_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nsu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nsu_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "nsu_partition"
+lef = "build/nsu_partition/views/nsu_partition.lef"
+gds = "build/nsu_partition/final.gds"
+lib = { slow = "build/nsu_partition/views/nsu_partition_slow.lib", typical = "build/nsu_partition/views/nsu_partition_typ.lib", fast = "build/nsu_partition/views/nsu_partition_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_csr_n"]
+modes = ["func"]
+reason = "both resets are released through two-stage reset synchronisers"

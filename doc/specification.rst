@@ -259,29 +259,70 @@ The RTL states each of these lengths as a named constant, and the cycle table of
 Phases of a step
 ~~~~~~~~~~~~~~~~
 
-A step with two events runs these phases in order.
+A step with one or two events runs these phases in order, on a fixed schedule.
 
-#. Strobe register, toggle compare and pick.
-#. Two descriptor reads from the descriptor SRAM.
-#. GATHER, and the gather in every lane (16 reads per lane over both SRAM ports).
-#. PULL of the rows that M needs (up to four), through the return registers.
-#. M, its determinant and the check, with the three-stage 32 x 32 multiplier.
-#. Normalisation, the 24-cycle reciprocal and the four products of Q.
-   The 32 rows of C are pulled into the column SRAM meanwhile.
+#. The strobe register and the toggle register sample their pins at the same edge.
+   The toggle register takes (gate_state XOR STATE) AND ENABLE as they stand in the cycle of the strobe.
+#. The pick takes event 0 and then event 1, one per cycle, and reads each descriptor as soon as it is picked.
+#. GATHER, and the gather in every lane.
+#. PULLs of rows a0, b0, a1 and b1, which are pulled for one event and for a ground node too, then PULLs of rows 0 to 31 for the column SRAM.
+#. M is summed as its rows return, and det = M00 M11 + (-M01) M01 accumulates in the three-stage 32 x 32 multiplier.
+#. The magnitude and normalisation of det, the check, the 24-cycle reciprocal, and the products of Q00, Q01 and Q11 with their normalisation (Q10 is Q01).
 #. INVERSE in two beats, and the row scaling in every lane.
-#. The sweep, one COLUMN every 8 cycles, read from the column SRAM.
-#. SWAP.
+#. The sweep, one COLUMN every 8 cycles, each read from the column SRAM four cycles ahead.
+#. SWAP, which also sets STATE.
 #. The solve, one CURRENT every 4 cycles.
    It starts only when the step's 32 currents are in the FIFO.
 #. SCALE, 16 voltage PULLs and the east output register.
 
-The plan's budget for these phases was 515 cycles against 544.
-The cycle-exact table, with every register station and multiplier stage, is kept with the RTL in the section Cycle table and measured by the testbench.
+A step without events goes from the pick straight to the solve.
+A step that fails the check goes to the solve when the correction is done, with no INVERSE, sweep or SWAP.
+Every step ends at the edge that samples its last voltage beat, so a strobe sampled by that edge starts the next step.
+The cycle table below counts every register station and multiplier stage, and the testbench measures the result.
 
 Cycle table
 ~~~~~~~~~~~
 
-Filled in from the RTL constants at the first complete simulation.
+Edges are counted from the edge that samples the strobe (edge 0) for a step with two events and the pipeline lengths that ``nsu_pkg`` sets.
+A command is listed at the edge that loads it into the step control's command register, and at the partitions it is sampled ``BROADCAST_LATENCY`` (2) edges later.
+
+==============================  ==================================================  ======  =====
+Phase                           Counted as                                          Cycles  Edge
+==============================  ==================================================  ======  =====
+Strobe and toggles              port registers                                           0      0
+Events 0 and 1                  one pick per cycle                                       2      2
+Descriptors                     read register, capture (read latency 2)                  2      4
+GATHER                          command register                                         1      5
+Broadcast                       station, partition input register                        2      7
+Gather in the lanes             ``GATHER_CYCLES``                                       11     18
+Rows a0, b0, a1, b1             one PULL per cycle                                       3     21
+Row b1 back                     ``PULL_LATENCY``, return station                         3     24
+M                               last sum                                                 1     25
+det                             second product accumulated into the first                4     29
+Check and dm                    magnitude, then L, dm and the check                      2     31
+Reciprocal                      ``RECIPROCAL_CYCLES``                                   24     55
+Q00, Q01, Q11                   three products, one per cycle                            5     60
+Entries of Q                    shift, then mantissa and exponent                        2     62
+INVERSE                         two beats                                                2     64
+Broadcast                       station, partition input register                        2     66
+Row scaling                     ``SCALING_CYCLES``                                      16     82
+Sweep                           31 x ``COLUMN_SPACING``                                248    330
+Sweep drain                     ``SWEEP_DRAIN``                                         12    342
+SWAP to the first CURRENT       ``SWAP_CYCLES``                                          1    343
+Solve                           31 x ``CURRENT_SPACING``                               124    467
+Solve drain                     ``SOLVE_DRAIN``                                          8    475
+Voltage scaling                 ``SCALE_CYCLES``                                         5    480
+Voltage PULLs                   15 more, one per cycle                                  15    495
+Last pair back                  ``PULL_LATENCY``, return station                         3    498
+East output register            ``volt_valid``, ``volt_data``                            1    499
+Receiver                        edge that samples the last beat                          1    500
+==============================  ==================================================  ======  =====
+
+The step takes 500 cycles against 544, a margin of 44.
+The row PULLs for the column SRAM leave at edges 20 to 51 and their rows are in the column SRAM by edge 58, long before the sweep reads them.
+A step with one event takes the same 500 cycles, and a step without events takes 162.
+Another register station would cost 4 cycles on the broadcast path (GATHER, the row PULLs, INVERSE and the voltage PULLs) and 2 on the return path.
+The testbench's workload run prints ``FIGURE step_cycles 500``.
 
 Errors and special cases
 ------------------------

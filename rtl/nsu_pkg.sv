@@ -1,4 +1,4 @@
-// Shared sizes, broadcast op codes and partition pipeline lengths.
+// Shared sizes, broadcast op codes, pipeline lengths and return tags.
 package nsu_pkg;
 
   // SIZES
@@ -21,15 +21,31 @@ package nsu_pkg;
 
   // PARTITION PIPELINE LENGTHS
   // Cycles between the edge that samples a command at the partition pins and the edge that may sample the next one.
-  localparam int PULL_LATENCY = 3;               // PULL sampled to ret_valid sampled at the partition output pins
-  localparam int GATHER_CYCLES = 14;             // GATHER to the first row PULL
-  localparam int SCALING_CYCLES = 24;            // INVERSE beat 1 to the first COLUMN
+  localparam int PULL_LATENCY = 2;               // PULL sampled to ret_valid sampled at the partition output pins
+  localparam int GATHER_CYCLES = 2 * ROWS_PER_LANE + 3;    // GATHER to the first row PULL
+  localparam int SCALING_CYCLES = 4 * ROWS_PER_LANE;       // INVERSE beat 1 to the first COLUMN
   localparam int COLUMN_SPACING = 2 * ROWS_PER_LANE;
-  localparam int SWEEP_DRAIN = 10;               // last COLUMN to SWAP
-  localparam int SWAP_CYCLES = 2;                // SWAP to the first CURRENT
+  localparam int SWEEP_DRAIN = 2 * ROWS_PER_LANE + 4;      // last COLUMN to SWAP
+  localparam int SWAP_CYCLES = 1;                // SWAP to the first CURRENT
   localparam int CURRENT_SPACING = ROWS_PER_LANE;
-  localparam int SOLVE_DRAIN = 10;               // last CURRENT to SCALE
-  localparam int SCALE_CYCLES = 6;               // SCALE to the first voltage PULL
-  localparam int LOAD_DRAIN = 2;                 // last LOAD to any read of the lane SRAM
+  localparam int SOLVE_DRAIN = 8;                // last CURRENT to SCALE
+  localparam int SCALE_CYCLES = ROWS_PER_LANE + 1;         // SCALE to the first voltage PULL
+  localparam int LOAD_DRAIN = 1;                 // last LOAD to any read of the lane SRAM
+
+  // TOP PIPELINE LENGTHS
+  // Edges from the step control's command register to the partition pins and back to the return stations.
+  localparam int BROADCAST_LATENCY = 2;          // station opposite the partition, partition input register
+  localparam int PULL_ROUND_TRIP = BROADCAST_LATENCY + PULL_LATENCY + 1;   // and the return station
+  localparam int DESCRIPTOR_READ_LATENCY = 2;    // step read to its data, as in the descriptor store
+  localparam int COLUMN_READ_LATENCY = 3;        // request register, SRAM, read data register
+  localparam int MULTIPLIER_STAGES = 3;          // operands, carry-save, product
+  localparam int RECIPROCAL_CYCLES = 24;         // one quotient bit per cycle
+
+  // RETURN TAGS
+  // Kind of a PULL, sent with the command and delayed to the return stations
+  localparam logic [1:0] PULL_NONE = 2'd0;
+  localparam logic [1:0] PULL_MATRIX_ROW = 2'd1;  // address is the slot: a0, b0, a1, b1
+  localparam logic [1:0] PULL_COLUMN_ROW = 2'd2;  // address is the row
+  localparam logic [1:0] PULL_VOLTAGE = 2'd3;     // address is the pair
 
 endpackage

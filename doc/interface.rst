@@ -30,12 +30,13 @@ csr_ack         out   1      north  clk_csr   acknowledge
 csr_rdata       out   32     north  clk_csr   read data, valid while csr_ack is high
 scan_en         in    1      south            scan shift enable, 0 in func
 scan_mode       in    1      south            scan mode, 0 in func
-scan_in         in    11     south  clk       chain inputs (10 is on clk_csr)
-scan_out        out   11     south  clk       chain outputs (10 is on clk_csr)
+scan_in         in    15     south  clk       chain inputs (14 is on clk_csr)
+scan_out        out   15     south  clk       chain outputs (14 is on clk_csr)
 ==============  ====  =====  =====  ========  ==================================================
 
-Chains 0 to 7 run through the partitions (chains 2p and 2p + 1 through ``u_partition``\ p).
-Chains 8 and 9 are the top's clk flops and chain 10 its clk_csr flops.
+Chains 0 to 11 run through the partitions (chains 3p to 3p + 2 through ``u_partition``\ p).
+Chains 12 and 13 hold the top's clk flops and chain 14 its clk_csr flops.
+Every chain is shorter than 1,600 flops.
 
 Injection stream
 ~~~~~~~~~~~~~~~~
@@ -202,8 +203,8 @@ ret_valid       out   1      return beat valid
 ret_data        out   64     row of C or voltage pair
 ret_flags       out   4      lane saturation flags (1:0), partition_id (3:2)
 scan_en         in    1      scan shift enable
-scan_in         in    2      chain inputs
-scan_out        out   2      chain outputs
+scan_in         in    3      chain inputs
+scan_out        out   3      chain outputs
 ==============  ====  =====  ===================================================
 
 Every input and output is registered at the partition's pins.

@@ -13,8 +13,8 @@ module nsu_partition
     output logic [63:0] ret_data,
     output logic [3:0]  ret_flags,
     input  logic        scan_en,
-    input  logic [1:0]  scan_in,
-    output logic [1:0]  scan_out
+    input  logic [2:0]  scan_in,
+    output logic [2:0]  scan_out
 );
 
     localparam int ROW_BITS = $clog2(ROWS_PER_LANE);

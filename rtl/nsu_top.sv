@@ -27,8 +27,8 @@ module nsu_top
 
     input  logic        scan_en,
     input  logic        scan_mode,
-    input  logic [10:0] scan_in,
-    output logic [10:0] scan_out
+    input  logic [14:0] scan_in,
+    output logic [14:0] scan_out
 );
 
     logic                        rst_sync_n;
@@ -308,8 +308,8 @@ module nsu_top
         .ret_data      (ret_data[0]),
         .ret_flags     (ret_flags[0]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[1:0]),
-        .scan_out      (scan_out[1:0])
+        .scan_in       (scan_in[2:0]),
+        .scan_out      (scan_out[2:0])
     );
 
     nsu_partition u_partition1 (
@@ -324,8 +324,8 @@ module nsu_top
         .ret_data      (ret_data[1]),
         .ret_flags     (ret_flags[1]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[3:2]),
-        .scan_out      (scan_out[3:2])
+        .scan_in       (scan_in[5:3]),
+        .scan_out      (scan_out[5:3])
     );
 
     nsu_partition u_partition2 (
@@ -340,8 +340,8 @@ module nsu_top
         .ret_data      (ret_data[2]),
         .ret_flags     (ret_flags[2]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[5:4]),
-        .scan_out      (scan_out[5:4])
+        .scan_in       (scan_in[8:6]),
+        .scan_out      (scan_out[8:6])
     );
 
     nsu_partition u_partition3 (
@@ -356,12 +356,12 @@ module nsu_top
         .ret_data      (ret_data[3]),
         .ret_flags     (ret_flags[3]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[7:6]),
-        .scan_out      (scan_out[7:6])
+        .scan_in       (scan_in[11:9]),
+        .scan_out      (scan_out[11:9])
     );
 
     // The top's own chains are inserted by the flow
-    assign scan_out[10:8] = 3'b000;
+    assign scan_out[14:12] = 3'b000;
 
     // RETURN PATH
     nsu_return_merge u_return_merge (

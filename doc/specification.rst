@@ -376,7 +376,7 @@ In scan mode the synchronisers are bypassed and the resets are held inactive, so
 =============  ========================================================  ==============================
 Reset          Clears                                                    Minimum assertion
 =============  ========================================================  ==============================
-rst_n          every register in the clk domain, both levels             4 cycles of clk and 3 of clk_csr
+rst_n          every control register in the clk domain, both levels     4 cycles of clk and 3 of clk_csr
 rst_csr_n      the register port's clk_csr side (csr_ack, csr_rdata)     4 cycles of clk_csr and 3 of clk
 =============  ========================================================  ==============================
 
@@ -384,6 +384,7 @@ The minimum covers the two-stage synchroniser of each side of the register-port 
 
 A reset of the clk domain alone stops any step or load, empties the current FIFO, and clears STATUS, CONTROL, SCALE, BASE, ENABLE, STATE and the partitions' bank selects.
 The SRAM contents are kept but are not valid until the next load.
+Data registers that are always written before they are read have no reset: the injection input stage, the current FIFO entries and the held read data of the register port and of the descriptor store.
 ``inj_ready`` and ``volt_valid`` are low during the reset and for the two cycles of the reset synchroniser after it.
 A register-port request that meets this reset is not acknowledged until the reset has ended, and is then carried out.
 

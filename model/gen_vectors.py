@@ -5,7 +5,8 @@ from pathlib import Path
 import numpy as np
 
 from case_files import KIND_ABORTED, KIND_DROPPED, Case, fill_expected, replay, write_case
-from nsu_model import (ABORTED, DEFERRED, INDEX, NODES, OVERRUN, SATURATED, SINGULAR, NsuModel, flag_text)
+from nsu_model import (ABORTED, DEFERRED, INDEX, NODES, OVERRUN, SATURATED, SINGULAR, SWITCHES, NsuModel, align,
+                       encode_descriptor, flag_text, sat, signed)
 from reference import (Network, current_beats, full_scale_lsb, quantise, random_network, random_resistors,
                        random_state, random_switch)
 
@@ -188,6 +189,120 @@ def saturate():
     return case
 
 
+# LIMITS
+
+# A synthetic Z, not the inverse of a network, that places each saturation in chosen lanes. Rows 0 to 3 are lane 0
+# of partition 0, rows 4 to 7 its lane 1 and rows 28 to 31 lane 1 of partition 3.
+LIMIT_GROUND, LIMIT_P, LIMIT_N = 16, 20, 24
+LIMIT_SWEEP_ROWS = range(8, 16)
+LIMIT_LAST_ROWS = range(3, NODES, 4)
+LIMIT_CURRENT = (1 << 23) - 1
+
+
+def limits_inverse(rng):
+    z = np.diag(rng.integers(1 << 23, 1 << 24, NODES))
+    coupling = np.triu(rng.integers(-(1 << 16), 1 << 16, (NODES, NODES)), 1)
+    z += coupling + coupling.T
+    z[:, LIMIT_GROUND] = 0
+    z[LIMIT_GROUND, :] = 0
+
+    # blocks that the solve saturates
+    z[0:4, 0:4] = rng.integers(1_850_000_000, 1_950_000_000, (4, 4))
+    z[28:32, 28:32] = rng.integers(1_850_000_000, 1_950_000_000, (4, 4))
+
+    # ground switch column and entries of the other sign, which overflow the first subtraction of the sweep
+    z[LIMIT_GROUND, LIMIT_GROUND] = (1 << 30) + 12345
+    for i in range(4):
+        z[i, LIMIT_GROUND] = 1 << 29
+        for j in LIMIT_SWEEP_ROWS:
+            z[i, j] = -(1 << 28)
+    for j in LIMIT_SWEEP_ROWS:
+        z[j, LIMIT_GROUND] = 1 << 28
+
+    # entries of opposite sign in rows 4 to 7, so that the gather of a P-N event overflows
+    for i in range(4, 8):
+        z[i, LIMIT_P] = 1_500_000_000
+        z[i, LIMIT_N] = -1_500_000_000
+    z[LIMIT_P, LIMIT_N] = 0
+
+    # large last products of the solve in the last row of every lane
+    for i in LIMIT_LAST_ROWS[:-1]:
+        z[i, 31] = (1 << 30) + 777 * i
+
+    upper = np.triu(z)
+    z = upper + np.triu(upper, 1).T
+    return [int(value) & 0xFFFFFFFF for value in z.ravel()]
+
+
+class TracingModel(NsuModel):
+    def __init__(self):
+        super().__init__()
+        self.before = []
+        self.rows = []
+
+    def strobe(self, gate, beats, running=False, abort=False):
+        self.before.append(self.active_matrix())
+        self.rows.append(set())
+        return super().strobe(gate, beats, running, abort)
+
+    def raise_lane_flag(self, n):
+        self.rows[-1].add(n)
+        super().raise_lane_flag(n)
+
+
+def limits():
+    rng = np.random.default_rng(909)
+    inverse = limits_inverse(rng)
+    # Opening the ground switch leaves M00 = 4096, so its correction of the rows of lane 0 is far outside Z.
+    ground_r = signed(inverse[NODES * LIMIT_GROUND + LIMIT_GROUND], 32) - 4096
+    descriptors = [encode_descriptor(ground_r, LIMIT_GROUND, 0, True), encode_descriptor(1 << 20, LIMIT_P, LIMIT_N)]
+    descriptors += [encode_descriptor((1 << 31) - 1, 0, 0, True)] * (SWITCHES - 2)
+
+    # A solve that saturates in lane 0 alone, large last products without saturation, a solve that saturates
+    # negative, the sweep, the gather, and a quiet step.
+    base = 0b01
+    gates = [base] * 4 + [flip(base, 0), flip(base, 0, 1), flip(base, 0, 1)]
+    blocks = random_blocks(rng, len(gates))
+    currents = [[signed(beat, 24) for beat in block] for block in blocks]
+    blocks[1] = current_beats([LIMIT_CURRENT] * 4 + currents[1][4:])
+    blocks[2] = current_beats(currents[2][:31] + [LIMIT_CURRENT])
+    blocks[3] = current_beats(currents[3][:28] + [-LIMIT_CURRENT] * 4)
+    blocks[6] = current_beats([0] * NODES)
+    case = Case(name="limits", descriptors=descriptors, inverse=inverse, enable=0b11, base=base, scale=0,
+                steps=gates, kinds=[0] * len(gates), currents=[beat for block in blocks for beat in block])
+    case.scale = fitting_shift(case)
+    model = TracingModel()
+    result = replay(case, model)
+    fill_expected(case, result)
+
+    planned = [0, SATURATED, 0, SATURATED, SATURATED, SATURATED, 0]
+    for s, (found, wanted) in enumerate(zip(case.flags, planned)):
+        if found != wanted:
+            raise AssertionError(f"limits step {s}: flags {flag_text(found)}, planned {flag_text(wanted)}")
+    if not model.rows[1] or not model.rows[1] <= set(range(4)):
+        raise AssertionError(f"limits step 1: saturation in rows {sorted(model.rows[1])}, not only in lane 0")
+    for i in LIMIT_LAST_ROWS:
+        if abs(model.before[2][i][31] * LIMIT_CURRENT >> 8) < 1 << 44:
+            raise AssertionError(f"limits step 2: the last product of row {i} is small")
+    if not all(result.records[3].accumulators[i] == -(1 << 47) for i in range(28, 32)):
+        raise AssertionError("limits step 3: the solve of lane 1 in partition 3 does not end saturated")
+    if not any(first_sweep_overflow(model.before[4][i], result.records[4], i) for i in range(4)):
+        raise AssertionError("limits step 4: no sweep overflows its first subtraction in lane 0")
+    row = model.before[5][4]
+    if -(1 << 31) <= row[LIMIT_P] - row[LIMIT_N] < 1 << 31 or not result.records[5].applied:
+        raise AssertionError("limits step 5: the gather of row 4 does not overflow in an applied step")
+    return case
+
+
+def first_sweep_overflow(z_row, record, i):
+    mw, sw = record.mw[i], record.sw[i]
+    for z, column in zip(z_row, record.columns):
+        product, _ = align(mw[0] * column[0], sw[0] - 10)
+        if sat((z << 14) - product, 48)[1]:
+            return True
+    return False
+
+
 # OVERRUN AND INDEX
 
 def overrun():
@@ -254,6 +369,7 @@ BUILDERS = {
     "load_first": load_first,
     "singular": singular,
     "saturate": saturate,
+    "limits": limits,
     "overrun": overrun,
     "precision": precision,
     "abort": abort,

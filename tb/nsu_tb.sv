@@ -20,6 +20,7 @@ module nsu_tb;
 
   localparam logic [6:0] FLAG_OVERRUN = 7'h02;
   localparam logic [6:0] FLAG_INDEX = 7'h04;
+  localparam logic [6:0] FLAG_SATURATED = 7'h10;
   localparam logic [6:0] FLAG_REFUSED = 7'h20;
 
   // CLOCKS
@@ -847,6 +848,12 @@ module nsu_tb;
       csr_expect(ADDRESS_STEPS, steps_started, what);
     endtask
 
+    // SATURATED is cleared after each paced step, so that every step must raise its own flag, and only its own.
+    static task automatic clear_saturated();
+      csr_write_word(ADDRESS_STATUS, {25'b0, FLAG_SATURATED});
+      flags_expected &= ~FLAG_SATURATED;
+    endtask
+
     static task automatic run_abort_step(int s);
       @(negedge clk);
       strobe_now(s, 1'b0, 1'b1, 1'b0, step_flag[s][6:0]);
@@ -855,6 +862,7 @@ module nsu_tb;
       flags_expected |= step_flag[s][6:0];
       repeat (20) @(negedge clk);
       check_after_step(s, $sformatf("after aborted step %0d", s));
+      clear_saturated();
     endtask
 
     static task automatic run_paced(int first, int last);
@@ -899,6 +907,7 @@ module nsu_tb;
         flags_expected |= step_flag[s][6:0];
         repeat (20) @(negedge clk);
         check_after_step(next - 1, $sformatf("after step %0d", next - 1));
+        clear_saturated();
         s = next;
       end
     endtask
@@ -1456,7 +1465,10 @@ module nsu_tb;
       "events": scenario::run_vectors_paced("events");
       "load_first": scenario::run_vectors_paced("load_first");
       "singular": scenario::run_vectors_paced("singular");
-      "saturate": scenario::run_vectors_paced("saturate");
+      "saturate": begin
+        scenario::run_vectors_paced("saturate");
+        scenario::run_vectors_paced("limits");
+      end
       "overrun": scenario::run_vectors_paced("overrun");
       "precision": scenario::run_vectors_paced("precision");
       "abort": scenario::run_vectors_paced("abort");

@@ -400,4 +400,30 @@ To be derived again from the first synthesis.
 Verification
 ------------
 
-To be completed with the testbench runs.
+The bit-exact model comes first, and the RTL and the testbench were written from this document in parallel.
+The testbench (``tb/nsu_tb.sv``) drives only the top's ports and compares every voltage beat, STATUS, STATE and STEPS with vectors that the model writes into tests/cases.
+The partition is tested where it stands, through all four copies.
+
+==============  ======================================================================================
+Run             Covers
+==============  ======================================================================================
+workload        24 back-to-back steps with two events, strobes as close as allowed, ``FIGURE step_cycles``
+events          single, zero and three or more toggles, rotation, a disabled switch that toggles
+load_first      a load, then a first step without and with events
+singular        an isolating pair (SINGULAR, Z kept), then the H-bridge order of picks
+saturate        saturation in the solve, then the limits case (each saturation in a chosen lane)
+overrun         a stalled current source that forces an overrun, and a wrong column index
+precision       the two cases of section Accuracy
+abort           a load right after a strobe, in front of the step's currents
+csr             register traffic during steps, staged, held and refused descriptor writes, STATUS clears
+reset_main      rst_n alone during a step, a load and every phase of a register transfer
+reset_csr       rst_csr_n alone in every phase of a transfer, both resets together from random traffic
+strobes         zero-event steps back to back, strobes during a load, RUN cleared during a step
+==============  ======================================================================================
+
+Each run reads the vectors, checks every beat at the cycle it is sampled, and ends in BENCH PASS.
+Every run also checks that ``inj_ready``, ``volt_valid`` and ``csr_ack`` are low while their domain is in reset.
+
+The project's own checks are ``scripts/check_lanes1.sh`` (the whole top at LANES = 1 against the same vectors, step bound 928 cycles) and ``scripts/check_reset_x.sh`` (a four-state Icarus simulation in which no control output is unknown after either reset).
+Each was seen to fail on its planted fault in tests/cases.
+Gate-level simulation, equivalence, crossings and timing are judged by the sign-off runs.

@@ -79,6 +79,8 @@ First review
      - A cycle-exact table in the specification, and the testbench measures the step.
      - ``workload`` (``FIGURE step_cycles``)
 
+Not found faulty: the partition outline and SRAM fit at 1.5:1, the pin count on the free pin edge, the register port in the 40 um channel, the top port budgets, the SRAM read path, the IR-drop shares, the scan bypass and chain rules, the first access after each reset, and the ECO's low-density strip.
+
 Second reading
 --------------
 
@@ -117,4 +119,32 @@ Second reading
      - A write to a switch picked by the running step is held until the step ends and is then checked against the new STATE.
      - ``csr``
 
-Not found faulty: the partition outline and SRAM fit at 1.5:1, the pin count on the free pin edge, the register port in the 40 um channel, the top port budgets, the SRAM read path, the IR-drop shares, the scan bypass and chain rules, the first access after each reset, and the ECO's low-density strip.
+Changes after the first synthesis
+---------------------------------
+
+These changes to the plan were worked through in the same way before they were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The first synthesis holds 3,431 flops per partition, so the planned two chains per partition would be 1,716 flops long, over the limit of 1,600.
+     - moderate
+     - Three chains per partition, 15 in all. The partition has three scan ports and the top fifteen.
+     - chain report of the placed partition and top
+   * - C2
+     - Forming all four entries of M from the pulled rows lets the unsymmetric part of Z feed back through M. Over 2,000 random steps the error of Z reached 4.8e6 LSB and the relative voltage error 1.6e-2.
+     - serious
+     - M[1][0] is taken equal to M[0][1]. The INVERSE format is unchanged, so finding R7 still holds for its beat count.
+     - model accuracy run (section Accuracy of the specification), ``workload``
+   * - C3
+     - The plan sized the partition for 17,000 cells and the top for 14,000. The first synthesis gives 30,817 partition cells (about 18,300 with the delay-mapping script before buffering) and 21,121 top cells, so the planned outlines are too small at 54% utilisation.
+     - moderate
+     - The specification takes the synthesised sizes as the planned ones, and the outlines are derived from the synthesised area.
+     - floorplan stage of both levels, utilisation check

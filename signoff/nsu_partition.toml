@@ -9,11 +9,26 @@ gds = "build/nsu_partition/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/nsu_partition.func.sdc"]
+sdc = ["constraints/nsu_partition.func.case.sdc", "constraints/nsu_partition.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nsu_partition.shift.sdc"]
+sdc = ["constraints/nsu_partition.shift.case.sdc", "constraints/nsu_partition.shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "bcast_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

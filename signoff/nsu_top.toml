@@ -9,11 +9,11 @@ gds = "build/nsu_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/nsu_top.func.sdc"]
+sdc = ["constraints/nsu_top.func.case.sdc", "constraints/nsu_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nsu_top.shift.sdc"]
+sdc = ["constraints/nsu_top.shift.case.sdc", "constraints/nsu_top.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

@@ -22,13 +22,43 @@ load_ff = 20
 
 [[timing.port]]
 name = "bcast_*"
-modes = ["func"]
 input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "ret_*"
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "partition_id*"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -15,6 +15,42 @@ sdc = ["constraints/nsu_top.func.case.sdc", "constraints/nsu_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/nsu_top.shift.case.sdc", "constraints/nsu_top.shift.sdc"]
 
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_e*"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_m*"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "inj_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "gate_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "volt_*"
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

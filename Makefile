@@ -33,8 +33,8 @@ ci-bench-top:
 	signoff run signoff/nsu_top.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) \
 		--out $(BUILD)/signoff/ci-bench-top
 
-ci-early-partition: $(PARTITION)/global_place.odb
-	signoff run signoff/nsu_partition.toml --early $(PARTITION)/global_place.odb -j $(CI_CORES)
+ci-early-partition: $(PARTITION)/place.odb
+	signoff run signoff/nsu_partition.toml --early $(PARTITION)/place.odb -j $(CI_CORES)
 
 ci-early-top: $(TOP)/synth.v
 	signoff run signoff/nsu_top.toml --early $(TOP)/synth.v -j $(CI_CORES)
@@ -124,10 +124,9 @@ check-floorplan-partition: $(PARTITION)/place.odb
 	DESIGN=nsu_partition OUT=$(PARTITION) $(OPENROAD) -no_init -no_splash -exit -threads 1 \
 		-log $(PARTITION)/check_floorplan.log scripts/check_floorplan.tcl
 
-# The flow that every landing runs: the partition through global placement, held to its floorplan targets
-ci-partition: $(PARTITION)/global_place.odb
-	DESIGN=nsu_partition OUT=$(PARTITION) DATABASE=$(PARTITION)/global_place.odb $(OPENROAD) -no_init -no_splash \
-		-exit -threads 1 -log $(PARTITION)/check_floorplan_global.log scripts/check_floorplan.tcl
+# The flow that every landing runs: the partition through placement, held to its floorplan targets. The
+# keep-outs around the SRAMs hold only after detailed placement, so the check reads the placed database.
+ci-partition: check-floorplan-partition
 
 # TOP
 synth-top: $(TOP)/synth.v

@@ -290,39 +290,40 @@ A command is listed at the edge that loads it into the step control's command re
 Phase                           Counted as                                          Cycles  Edge
 ==============================  ==================================================  ======  =====
 Strobe and toggles              port registers                                           0      0
-Events 0 and 1                  one pick per cycle                                       2      2
-Descriptors                     read register, capture (read latency 2)                  2      4
-GATHER                          command register                                         1      5
-Broadcast                       station, partition input register                        2      7
-Gather in the lanes             ``GATHER_CYCLES``                                       11     18
-Rows a0, b0, a1, b1             one PULL per cycle                                       3     21
-Row b1 back                     ``PULL_LATENCY``, return station                         3     24
-M                               last sum                                                 1     25
-det                             second product accumulated into the first                4     29
-Check and dm                    magnitude, then L, dm and the check                      2     31
-Reciprocal                      ``RECIPROCAL_CYCLES``                                   24     55
-Q00, Q01, Q11                   three products, one per cycle                            5     60
-Entries of Q                    shift, then mantissa and exponent                        2     62
-INVERSE                         two beats                                                2     64
-Broadcast                       station, partition input register                        2     66
-Row scaling                     ``SCALING_CYCLES``                                      16     82
-Sweep                           31 x ``COLUMN_SPACING``                                248    330
-Sweep drain                     ``SWEEP_DRAIN``                                         12    342
-SWAP to the first CURRENT       ``SWAP_CYCLES``                                          1    343
-Solve                           31 x ``CURRENT_SPACING``                               124    467
-Solve drain                     ``SOLVE_DRAIN``                                          8    475
-Voltage scaling                 ``SCALE_CYCLES``                                         5    480
-Voltage PULLs                   15 more, one per cycle                                  15    495
-Last pair back                  ``PULL_LATENCY``, return station                         3    498
-East output register            ``volt_valid``, ``volt_data``                            1    499
-Receiver                        edge that samples the last beat                          1    500
+Rotation                        rotated toggle register                                  1      1
+Events 0 and 1                  search, then the index of event 1                        2      3
+Descriptors                     read register, capture (read latency 2)                  2      5
+GATHER                          command register                                         1      6
+Broadcast                       station, partition input register                        2      8
+Gather in the lanes             ``GATHER_CYCLES``                                       11     19
+Rows a0, b0, a1, b1             one PULL per cycle                                       3     22
+Row b1 back                     ``PULL_LATENCY``, return station                         3     25
+M                               last sum                                                 1     26
+det                             second product accumulated into the first                4     30
+Check and dm                    magnitude, then L, dm and the check                      2     32
+Reciprocal                      ``RECIPROCAL_CYCLES``                                   24     56
+Q00, Q01, Q11                   three products, one per cycle                            5     61
+Entries of Q                    shift, then mantissa and exponent                        2     63
+INVERSE                         two beats                                                2     65
+Broadcast                       station, partition input register                        2     67
+Row scaling                     ``SCALING_CYCLES``                                      16     83
+Sweep                           31 x ``COLUMN_SPACING``                                248    331
+Sweep drain                     ``SWEEP_DRAIN``                                         12    343
+SWAP to the first CURRENT       ``SWAP_CYCLES``                                          1    344
+Solve                           31 x ``CURRENT_SPACING``                               124    468
+Solve drain                     ``SOLVE_DRAIN``                                          8    476
+Voltage scaling                 ``SCALE_CYCLES``                                         5    481
+Voltage PULLs                   15 more, one per cycle                                  15    496
+Last pair back                  ``PULL_LATENCY``, return station                         3    499
+East output register            ``volt_valid``, ``volt_data``                            1    500
+Receiver                        edge that samples the last beat                          1    501
 ==============================  ==================================================  ======  =====
 
-The step takes 500 cycles against 544, a margin of 44.
-The row PULLs for the column SRAM leave at edges 20 to 51 and their rows are in the column SRAM by edge 58, long before the sweep reads them.
-A step with one event takes the same 500 cycles, and a step without events takes 162.
+The step takes 501 cycles against 544, a margin of 43.
+The row PULLs for the column SRAM leave at edges 21 to 52 and their rows are in the column SRAM by edge 59, long before the sweep reads them.
+A step with one event takes the same 501 cycles, and a step without events takes 162.
 Another register station would cost 4 cycles on the broadcast path (GATHER, the row PULLs, INVERSE and the voltage PULLs) and 2 on the return path.
-The testbench's workload run prints ``FIGURE step_cycles 500``.
+The testbench's workload run prints ``FIGURE step_cycles 501``.
 
 Errors and special cases
 ------------------------
@@ -395,7 +396,58 @@ The port starts a new transfer only once the clk side has returned to idle.
 Floorplan and clocking
 ----------------------
 
-To be derived again from the first synthesis.
+Sizes
+~~~~~
+
+The plan estimated 17,000 cells for the partition and 14,000 for the top.
+The first synthesis gave 30,816 partition cells (2,300 of them buffers from ABC, 3,431 flops) and 21,121 top cells (3,267 flops, 63 clock gates).
+These synthesised counts replace the plan's estimates as the planned sizes.
+The multiplier of each MAC alone is about 9,900 cells, and the correction of the top about 12,000.
+
+The outlines are derived from the synthesised area with every flop at its scan size (``flow/floorplan_partition.tcl`` and ``flow/floorplan_top.tcl`` print the derivation).
+
+==========================  ===========================================================================
+Level                       Outline
+==========================  ===========================================================================
+partition                   1,339.68 x 895.86 um (1.5 : 1) at 54% starting utilisation, 446,154 um2 of cells
+top                         die 2,739.84 x 2,128.14 um, spine 2,720 x 314 um at 55%, channels 39.84 um
+==========================  ===========================================================================
+
+Partition
+~~~~~~~~~
+
+The long south edge is the pin edge.
+The lane 0 SRAM sits against the north edge at the west end in R0, and the lane 1 SRAM against the south edge at the east end in MX, so both pin rows face the logic band between them.
+All signal pins use the 628 um of the south edge left free at the west end, with the partition control behind them.
+Each lane's logic sits along its SRAM's pin row, and a strip beside each lane's write-back registers is held at low density for the later ECO.
+Signals use Metal1 to Metal5.
+The power grid has Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins, and TopMetal1 straps that are the partition's supply pins.
+
+Top
+~~~
+
+A horizontal spine runs from the west edge to the east edge and holds all top logic and both 64x64 SRAMs.
+Partitions 0 and 1 sit above it in R0 with their pin edges facing down, and partitions 2 and 3 below it in MX with their pin edges facing up.
+The channels between partitions 0 and 1 and between 2 and 3 carry only the register port (north) and scan (south) to the spine.
+The west inputs enter at the west end of the spine, the broadcast and return stations sit opposite each partition's pin group, and the voltage stream leaves at the east end.
+Signals use Metal1 to TopMetal1, and TopMetal2 carries the die grid, joined to the partitions' TopMetal1 straps.
+The static IR-drop limit of 3% of 1.2 V is shared as 1.5% to each level.
+
+Clocks
+~~~~~~
+
+``clk`` enters on the west edge at the middle of the spine, and ``clk_csr`` on the north edge.
+Inside the partition each lane SRAM's clock pin is driven from its own early branch, 0.5 to 0.9 ns ahead of the registers around it, which meets the macros' input hold and gives the read path that time.
+The top's tree treats each partition clock pin as a sink with the insertion delay of the partition's timing view.
+Clock gates come only from ``nsu_clock_gate``, with their test enable on ``scan_en``.
+
+Scan
+~~~~
+
+Every flop is a scan flop.
+Each partition has three chains of about 1,144 flops, and the top two on ``clk`` (about 1,594 flops each) and one on ``clk_csr`` (79 flops), 15 in all.
+No chain crosses a clock domain or ends on a synchroniser's first stage.
+``scan_mode`` holds both reset synchronisers released, and ``scan_en`` opens every clock gate.
 
 Verification
 ------------

@@ -15,11 +15,11 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 |---|---|---|---|
 | Step with two events | at most 544 cycles | 500 cycles | testbench `+test=workload`, `signoff run signoff/nsu_top.toml --only bench` |
 | Step with two events at LANES = 1 | 160 + 768 = 928 cycles | 908 cycles | `scripts/check_lanes1.sh` |
-| Main clock, slow corner | 7.14 ns | placed: see runs/ | `make place-partition`, `make place-top` |
+| Main clock, placed, slow corner | WNS no worse than -0.36 ns before the clock tree | partition -0.09 ns, top -0.71 ns | `make place-partition`, `make place-top` (runs/flow_top_first_placement.rst) |
 | Mutants caught (partition) | 85% of 30, 70% of 20 control | 100%, 85% | `signoff run signoff/nsu_partition.toml --only mutants,coverage` |
 | Mutants caught (top) | 85% of 30, 70% of 20 control | 93.3%, 95% | `signoff run signoff/nsu_top.toml --only mutants,coverage` |
 | Line and branch coverage | 90% | partition 98.96% / 98.45%, top 99.26% / 98.18% | as above |
-| Partition cells (first synthesis) | planned 17,000 | 20,696 | `make synth-partition` |
+| Partition cells (first synthesis) | planned 17,000 | 30,816 (2,300 of them ABC buffers) | `make synth-partition` |
 | Top cells (first synthesis, own logic) | planned 14,000 | 21,121 | `make synth-top` |
 
 ## Using it
@@ -27,11 +27,11 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 The project needs the installed tools of the machine: Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and pytest, GNU make, jq, and the sign-off command `signoff`, whose verdict is the project's sign-off.
 The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the flow's platform files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 
-The test command is `make ci`, which CI runs through `.ci/run`.
+The test command is `make -j 4 ci`, which CI runs through `.ci/run`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests, sign-off of the testbench, mutants and coverage at both levels, the partition flow through global placement, early sign-off of both levels, floorplan check, own checks |
+| `make -j 4 ci` | model tests, sign-off of the testbench, mutants and coverage at both levels, the partition flow through placement with its floorplan check, early sign-off of both levels, and the own checks (about 12 minutes) |
 | `make vectors` | regenerates tests/cases from the bit-exact model |
 | `make place-partition`, `make place-top` | the flow through placement |
 | `make signoff` | every level from a clean checkout to GDS and the sign-off runs (hours; outside CI) |

@@ -101,14 +101,22 @@ module nsu_step_control
     logic [5:0]    last_index_q;
     logic [4:0]    scale_q;
 
-    logic [63:0]   pick_toggles;
-    logic [5:0]    pick_after;
-    logic [63:0]   pick_above;
-    logic [63:0]   pick_onehot;
-    logic          pick_found;
-    logic [5:0]    pick_index;
-    logic          pick_closing;
-    logic [63:0]   remaining_q;
+    logic [127:0]  toggles_shifted;
+    logic [63:0]   rotated_q;             // toggles, bit 0 being the switch after the last picked index
+    logic [7:0]    group_any;
+    logic [7:0]    group_pair;
+    logic [7:0][2:0] group_first;
+    logic [7:0][2:0] group_second;
+    logic [7:0]    group_select0;
+    logic [7:0]    group_select1;
+    logic          pair_in_first;
+    logic [5:0]    position0;
+    logic [5:0]    position1;
+    logic          found0;
+    logic          found1;
+    logic [5:0]    position1_q;
+    logic [5:0]    pick_index0;
+    logic [5:0]    pick_index1;
     logic          event0_valid_q;
     logic [5:0]    event0_index_q;
     logic          event1_valid_q;
@@ -120,7 +128,8 @@ module nsu_step_control
 
     logic          accept;
     logic          strobe_drop;
-    logic          pick_second;
+    logic          pick;
+    logic          read_second;
     logic          capture_first;
     logic          capture_second;
     logic          load_last;
@@ -130,7 +139,7 @@ module nsu_step_control
     logic          singular_found;
     logic          column_read_issue;
 
-    logic          remaining_clk;
+    logic          rotated_clk;
     logic          descriptor0_clk;
     logic          descriptor1_clk;
     logic          state_clk;
@@ -143,21 +152,33 @@ module nsu_step_control
     logic [4:0]    issue_pull_address;
     logic          command_clk;
 
-    // Lowest set bit, by a prefix OR
-    function automatic logic [63:0] lowest_one(input logic [63:0] value);
-        logic [63:0] prefix;
-        prefix = value;
-        for (int level = 0; level < 6; level++) begin
-            prefix = prefix | (prefix << (1 << level));
+    function automatic logic [2:0] lowest_position(input logic [7:0] value);
+        lowest_position = '0;
+        for (int i = 7; i >= 0; i--) begin
+            if (value[i]) begin
+                lowest_position = 3'(i);
+            end
         end
-        lowest_one = value & ~(prefix << 1);
     endfunction
 
-    function automatic logic [5:0] encode(input logic [63:0] onehot);
-        encode = '0;
+    function automatic logic [7:0] lowest_one(input logic [7:0] value);
+        lowest_one = value & (~value + 8'd1);
+    endfunction
+
+    // More than two set bits, by a tree of counts that saturate at 3
+    function automatic logic more_than_two(input logic [63:0] value);
+        logic [63:0][1:0] count;
+        logic [2:0] sum;
         for (int i = 0; i < 64; i++) begin
-            encode = encode | (onehot[i] ? 6'(i) : 6'd0);
+            count[i] = {1'b0, value[i]};
         end
+        for (int span = 32; span >= 1; span = span / 2) begin
+            for (int i = 0; i < span; i++) begin
+                sum = 3'(count[2 * i]) + 3'(count[2 * i + 1]);
+                count[i] = sum[2] ? 2'd3 : sum[1:0];
+            end
+        end
+        more_than_two = count[0] == 2'd3;
     endfunction
 
     function automatic logic [63:0] decode(input logic [5:0] index);
@@ -180,31 +201,56 @@ module nsu_step_control
     assign strobe_drop = strobe_q & ~accept;
 
     // PICK
-    // One search serves both events: it starts after the last picked index for event 0 and after event 0 for
-    // event 1, and wraps from 63 to 0
-    assign pick_second = phase_q == PHASE_PICK;
-    assign pick_toggles = pick_second ? remaining_q : toggles_q;
-    assign pick_after = pick_second ? event0_index_q : last_index_q;
-    assign pick_above = lowest_one(pick_toggles & ({64{1'b1}} << pick_after << 1));
-    assign pick_onehot = (pick_above != '0) ? pick_above : lowest_one(pick_toggles);
-    assign pick_found = pick_toggles != '0;
-    assign pick_index = encode(pick_onehot);
-    assign pick_closing = ~|(state_q & pick_onehot);
+    // The accept cycle rotates the toggles so that the search starts after the last picked index and wraps from
+    // 63 to 0. The next cycle finds the first two set bits by groups of eight and takes them as event 0 and event 1.
+    assign pick = phase_q == PHASE_PICK;
+    assign toggles_shifted = {toggles_q, toggles_q} >> last_index_q;
 
-    nsu_clock_gate u_remaining_gate (
+    nsu_clock_gate u_rotated_gate (
         .clk         (clk),
         .enable      (accept),
         .scan_enable (scan_en),
-        .gated_clk   (remaining_clk)
+        .gated_clk   (rotated_clk)
     );
 
-    always_ff @(posedge remaining_clk or negedge rst_n) begin
+    always_ff @(posedge rotated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            remaining_q <= '0;
+            rotated_q <= '0;
         end else begin
-            remaining_q <= toggles_q & ~pick_onehot;
+            rotated_q <= toggles_shifted[64:1];
         end
     end
+
+    // Group search
+    always_comb begin
+        for (int g = 0; g < 8; g++) begin
+            group_any[g] = |rotated_q[8 * g +: 8];
+            group_pair[g] = |(rotated_q[8 * g +: 8] & (rotated_q[8 * g +: 8] - 8'd1));
+            group_first[g] = lowest_position(rotated_q[8 * g +: 8]);
+            group_second[g] = lowest_position(rotated_q[8 * g +: 8] & (rotated_q[8 * g +: 8] - 8'd1));
+        end
+        group_select0 = lowest_one(group_any);
+        group_select1 = lowest_one(group_any & ~group_select0);
+        pair_in_first = |(group_select0 & group_pair);
+
+        position0 = '0;
+        position1 = '0;
+        for (int g = 0; g < 8; g++) begin
+            position0 = position0 | (group_select0[g] ? {3'(g), group_first[g]} : 6'd0);
+            position1 = position1 | ((group_select0[g] & pair_in_first) ? {3'(g), group_second[g]} : 6'd0);
+            position1 = position1 | ((group_select1[g] & ~pair_in_first) ? {3'(g), group_first[g]} : 6'd0);
+        end
+        found0 = group_any != '0;
+        found1 = pair_in_first | (group_select1 != '0);
+    end
+
+    assign pick_index0 = last_index_q + position0 + 6'd1;
+    assign pick_index1 = last_index_q + position1_q + 6'd1;
+
+    // Event registers
+    // Event 0 and its descriptor read leave with the pick, and the index of event 1 one cycle later. The new gate
+    // bit of a toggle is the inverse of its STATE bit, which holds until SWAP.
+    assign read_second = (phase_q == PHASE_READ) && (item_q == 10'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -214,29 +260,33 @@ module nsu_step_control
             event1_index_q <= '0;
             closing0_q <= 1'b0;
             closing1_q <= 1'b0;
+            position1_q <= '0;
             last_index_q <= 6'd63;
             step_read <= 1'b0;
             step_read_index <= '0;
         end else begin
             step_read <= 1'b0;
-            if (accept) begin
-                event0_valid_q <= pick_found;
-                event0_index_q <= pick_index;
-                closing0_q <= pick_closing;
-                step_read <= pick_found;
-                step_read_index <= pick_index;
+            if (pick) begin
+                event0_valid_q <= found0;
+                event0_index_q <= pick_index0;
+                event1_valid_q <= found1;
+                position1_q <= position1;
+                step_read <= found0;
+                step_read_index <= pick_index0;
             end
-            if (pick_second) begin
-                event1_valid_q <= pick_found;
-                event1_index_q <= pick_index;
-                closing1_q <= pick_closing;
-                step_read <= pick_found;
-                step_read_index <= pick_index;
-                if (pick_found) begin
-                    last_index_q <= pick_index;
-                end else if (event0_valid_q) begin
+            if (read_second) begin
+                event1_index_q <= pick_index1;
+                step_read <= event1_valid_q;
+                step_read_index <= pick_index1;
+                if (event1_valid_q) begin
+                    last_index_q <= pick_index1;
+                end else begin
                     last_index_q <= event0_index_q;
                 end
+            end
+            if (capture_first) begin
+                closing0_q <= ~state_q[event0_index_q];
+                closing1_q <= ~state_q[event1_index_q];
             end
             if (step_end) begin
                 event0_valid_q <= 1'b0;
@@ -253,9 +303,8 @@ module nsu_step_control
     assign second_event = event1_valid_q;
 
     // DESCRIPTORS
-    // The first read leaves in the pick cycle and the second one cycle later
-    assign capture_first = (phase_q == PHASE_READ) && (item_q == 10'(DESCRIPTOR_READ_LATENCY - 1));
-    assign capture_second = (phase_q == PHASE_READ) && (item_q == 10'(DESCRIPTOR_READ_LATENCY));
+    assign capture_first = (phase_q == PHASE_READ) && (item_q == 10'(DESCRIPTOR_READ_LATENCY));
+    assign capture_second = (phase_q == PHASE_READ) && (item_q == 10'(DESCRIPTOR_READ_LATENCY + 1));
 
     nsu_clock_gate u_descriptor0_gate (
         .clk         (clk),
@@ -354,7 +403,7 @@ module nsu_step_control
             PHASE_PICK: begin
                 item_next = '0;
                 wait_next = '0;
-                if (event0_valid_q) begin
+                if (found0) begin
                     phase_next = PHASE_READ;
                 end else begin
                     phase_next = PHASE_SOLVE_WAIT;
@@ -593,7 +642,7 @@ module nsu_step_control
             claim_discard <= strobe_drop;
             abort_step <= abort;
             step_started <= accept;
-            deferred <= pick_second & pick_found & ((remaining_q & ~pick_onehot) != '0);
+            deferred <= pick & more_than_two(rotated_q);
             overrun <= strobe_q & (phase_q != PHASE_IDLE);
             singular <= singular_found;
             aborted <= abort;

@@ -13,7 +13,7 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Step with two events | at most 544 cycles | 500 cycles | testbench `+test=workload`, `signoff run signoff/nsu_top.toml --only bench` |
+| Step with two events | at most 544 cycles | 501 cycles | testbench `+test=workload`, `signoff run signoff/nsu_top.toml --only bench` |
 | Step with two events at LANES = 1 | 160 + 768 = 928 cycles | 908 cycles | `scripts/check_lanes1.sh` |
 | Main clock, placed, slow corner | WNS no worse than -0.36 ns before the clock tree | partition -0.09 ns, top -0.71 ns | `make place-partition`, `make place-top` (runs/flow_top_first_placement.rst) |
 | Mutants caught (partition) | 85% of 30, 70% of 20 control | 100%, 85% | `signoff run signoff/nsu_partition.toml --only mutants,coverage` |

@@ -11,7 +11,7 @@ PARTITION_RTL ?= $(shell jq -r '.files | join(" ")' designs/nsu_partition.json)
 TOP_RTL ?= $(shell jq -r '.files | join(" ")' designs/nsu_top.json)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 
-.PHONY: ci ci-model ci-bench-partition ci-bench-top ci-early-partition ci-early-top ci-lanes1 ci-reset-x \
+.PHONY: signoff ci ci-model ci-bench-partition ci-bench-top ci-early-partition ci-early-top ci-lanes1 ci-reset-x \
 	vectors check-lanes1 check-reset-x flow flow-partition flow-top synth-partition floorplan-partition scan-partition pdn-partition \
 	global-place-partition place-partition views-partition check-floorplan-partition ci-partition synth-top floorplan-top \
 	scan-top pdn-top global-place-top place-top check-floorplan-top clean-flow FORCE
@@ -127,6 +127,14 @@ check-floorplan-partition: $(PARTITION)/place.odb
 # The flow that every landing runs: the partition through placement, held to its floorplan targets. The
 # keep-outs around the SRAMs hold only after detailed placement, so the check reads the placed database.
 ci-partition: check-floorplan-partition
+
+include flow/backend.mk
+
+# SIGN-OFF
+# Every level from the RTL to GDS and the sign-off runs. The top has no stages after placement yet, so its
+# run fails on the missing routed database until they exist.
+signoff: signoff-partition place-top
+	$(SIGNOFF) run signoff/nsu_top.toml -j $(THREADS) --out $(BUILD)/signoff/top
 
 # TOP
 synth-top: $(TOP)/synth.v

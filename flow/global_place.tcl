@@ -16,7 +16,7 @@ foreach {layer adjustment} $layer_adjustment {
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
-set placement_args [list -density $place_density -pad_left 1 -pad_right 1]
+set placement_args [list -density $place_density($design) -pad_left 1 -pad_right 1]
 # The placer's own repair is discarded, because its buffers on the resets would hide them from the
 # balanced trees that placement builds once the chains are stitched
 if {$timing_driven_placement} {

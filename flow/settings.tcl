@@ -77,7 +77,10 @@ set scan_chains(nsu_top) {clk 2 clk_csr 1}
 set fanout_tree_min_loads 1000
 set fanout_tree_buffer sg13g2_buf_4
 set fanout_tree_fanout 8
-set place_density 0.62
+set place_density(nsu_partition) 0.62
+# The spine is long and thin, and at the partition's density the placer spread each top unit over 1.5 mm
+# of it (the correction's 12,000 cells from x = 1,150 to 2,725 um), so the top packs its units tighter
+set place_density(nsu_top) 0.80
 set detail_max_displacement {600 1000}
 set timing_driven_placement 1
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

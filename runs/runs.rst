@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is a run that decided something; its record is named in the last column. Slack is at the slow
+corner (1.08 V, 125 C) with 5% derates and 0.21 ns of setup uncertainty; hold is the worst of the slow and
+fast corners. Figures before the clock tree use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 9 9 8 8 6 12 14
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - partition, scan enable at 3.57 ns
+     - placement
+     - -0.35
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - flow_partition_first_placement.rst
+   * - partition, balanced trees on high fanout
+     - placement
+     - -0.09
+     - -2.88
+     - not run
+     - not run
+     - not run
+     - 57.3% placed
+     - flow_partition_first_placement.rst
+   * - partition, clock tree and repair
+     - clock tree
+     - -0.09
+     - -0.99
+     - 0.05
+     - not run
+     - not run
+     - not kept
+     - flow_partition_clock_tree.rst
+   * - partition, global and detailed route
+     - routing
+     - +0.05 (global-route estimate)
+     - 0.00
+     - 0.06
+     - 0
+     - 0
+     - 64.3%, 36,754 cells
+     - flow_partition_routing.rst
+   * - partition, first sign-off run
+     - sign-off
+     - -0.577 (extracted)
+     - -12.38
+     - 0.056
+     - 0
+     - 0
+     - 568,000 um2 of cells
+     - signoff_partition_first.rst
+   * - top, first placement
+     - placement
+     - -0.71
+     - -22.26
+     - not run
+     - not run
+     - not run
+     - spine 60.3%
+     - flow_top_first_placement.rst
+   * - top, pipelined pick, density 0.62
+     - placement
+     - -2.32
+     - -409.48
+     - not run
+     - not run
+     - not run
+     - not kept
+     - flow_top_placement_density.rst
+   * - top, pipelined pick, density 0.80
+     - placement
+     - -1.23
+     - -175.65
+     - not run
+     - not run
+     - not run
+     - not kept
+     - flow_top_placement_density.rst

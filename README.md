@@ -7,7 +7,7 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 
 ![partition layout](runs/nsu_partition_layout.png)
 
-**Status: not signed off.** The flow runs through placement at both levels; routing, GDS and the sign-off runs of both levels are open (see Targets and signoff/pending).
+**Status: not signed off.** The partition runs to GDS, and its first sign-off run passes 26 of 29 checks (DRC and LVS clean); setup at the slow corner, two scan-out port buffers and the run record are open. The top runs through placement only, and the ECO is not started. Open items are listed in signoff/pending and runs/runs.rst.
 
 ## Targets
 
@@ -15,7 +15,12 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 |---|---|---|---|
 | Step with two events | at most 544 cycles | 501 cycles | testbench `+test=workload`, `signoff run signoff/nsu_top.toml --only bench` |
 | Step with two events at LANES = 1 | 160 + 768 = 928 cycles | 908 cycles | `scripts/check_lanes1.sh` |
-| Main clock, placed, slow corner | WNS no worse than -0.36 ns before the clock tree | partition -0.09 ns, top -0.71 ns | `make place-partition`, `make place-top` (runs/flow_top_first_placement.rst) |
+| Main clock, placed, slow corner | WNS no worse than -0.36 ns before the clock tree | partition -0.09 ns, top -1.23 ns (missed) | `make place-partition`, `make place-top` (runs/flow_top_placement_density.rst) |
+| Main clock, routed partition, slow corner | setup and hold met with extracted parasitics | setup -0.577 ns (missed), hold +0.056 ns | `make signoff-partition` (runs/signoff_partition_first.rst) |
+| SRAM input hold before repair (review R10) | met at both corners | worst +0.000 ns fast, +0.080 ns slow | `make cts-partition` (runs/flow_partition_clock_tree.rst) |
+| Partition DRC and LVS | clean | 0 markers, LVS pass | `make signoff-partition` |
+| Partition static IR drop | at most 1.5% | 0.04% (fed at the TopMetal1 pins) | `make signoff-partition` |
+| Partition power at the workload | | 27.6 mW | `make signoff-partition` |
 | Mutants caught (partition) | 85% of 30, 70% of 20 control | 100%, 85% | `signoff run signoff/nsu_partition.toml --only mutants,coverage` |
 | Mutants caught (top) | 85% of 30, 70% of 20 control | 93.3%, 95% | `signoff run signoff/nsu_top.toml --only mutants,coverage` |
 | Line and branch coverage | 90% | partition 98.96% / 98.45%, top 99.26% / 98.18% | as above |

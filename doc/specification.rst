@@ -298,32 +298,33 @@ Broadcast                       station, partition input register               
 Gather in the lanes             ``GATHER_CYCLES``                                       11     19
 Rows a0, b0, a1, b1             one PULL per cycle                                       3     22
 Row b1 back                     ``PULL_LATENCY``, return station                         3     25
-M                               last sum                                                 1     26
-det                             second product accumulated into the first                4     30
-Check and dm                    magnitude, then L, dm and the check                      2     32
-Reciprocal                      ``RECIPROCAL_CYCLES``                                   24     56
-Q00, Q01, Q11                   three products, one per cycle                            5     61
-Entries of Q                    shift, then mantissa and exponent                        2     63
-INVERSE                         two beats                                                2     65
-Broadcast                       station, partition input register                        2     67
-Row scaling                     ``SCALING_CYCLES``                                      16     83
-Sweep                           31 x ``COLUMN_SPACING``                                248    331
-Sweep drain                     ``SWEEP_DRAIN``                                         12    343
-SWAP to the first CURRENT       ``SWAP_CYCLES``                                          1    344
-Solve                           31 x ``CURRENT_SPACING``                               124    468
-Solve drain                     ``SOLVE_DRAIN``                                          8    476
-Voltage scaling                 ``SCALE_CYCLES``                                         5    481
-Voltage PULLs                   15 more, one per cycle                                  15    496
-Last pair back                  ``PULL_LATENCY``, return station                         3    499
-East output register            ``volt_valid``, ``volt_data``                            1    500
-Receiver                        edge that samples the last beat                          1    501
+Row input                       correction input register                                1     26
+M                               last sum, then its registered copy                       2     28
+det                             second product accumulated into the first                6     34
+Check and dm                    magnitude, leading one, two shift stages, check          5     39
+Reciprocal                      ``RECIPROCAL_CYCLES``                                   24     63
+Q00, Q01, Q11                   three products, one per cycle                            6     69
+Entries of Q                    entry register, shift, then mantissa and exponent        3     72
+INVERSE                         two beats                                                2     74
+Broadcast                       station, partition input register                        2     76
+Row scaling                     ``SCALING_CYCLES``                                      16     92
+Sweep                           31 x ``COLUMN_SPACING``                                248    340
+Sweep drain                     ``SWEEP_DRAIN``                                         12    352
+SWAP to the first CURRENT       ``SWAP_CYCLES``                                          1    353
+Solve                           31 x ``CURRENT_SPACING``                               124    477
+Solve drain                     ``SOLVE_DRAIN``                                          8    485
+Voltage scaling                 ``SCALE_CYCLES``                                         5    490
+Voltage PULLs                   15 more, one per cycle                                  15    505
+Last pair back                  ``PULL_LATENCY``, return station                         3    508
+East output register            ``volt_valid``, ``volt_data``                            1    509
+Receiver                        edge that samples the last beat                          1    510
 ==============================  ==================================================  ======  =====
 
-The step takes 501 cycles against 544, a margin of 43.
+The step takes 510 cycles against 544, a margin of 34.
 The row PULLs for the column SRAM leave at edges 21 to 52 and their rows are in the column SRAM by edge 59, long before the sweep reads them.
-A step with one event takes the same 501 cycles, and a step without events takes 162.
+A step with one event takes the same 510 cycles, and a step without events takes 162.
 Another register station would cost 4 cycles on the broadcast path (GATHER, the row PULLs, INVERSE and the voltage PULLs) and 2 on the return path.
-The testbench's workload run prints ``FIGURE step_cycles 501``.
+The testbench's workload run prints ``FIGURE step_cycles 510``.
 
 Errors and special cases
 ------------------------

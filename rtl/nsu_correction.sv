@@ -24,13 +24,17 @@ module nsu_correction
 );
 
     // SEQUENCE
-    // Cycles after start at which each stage acts, fixed by the multiplier and reciprocal lengths
-    localparam int DET_FIRST_OPERANDS = 1;
-    localparam int DET_SECOND_OPERANDS = 2;
-    localparam int DET_PRODUCT = DET_SECOND_OPERANDS + MULTIPLIER_STAGES;
-    localparam int RECIPROCAL_START = DET_PRODUCT + 2;
+    // Cycles after start at which each stage acts, fixed by the multiplier and reciprocal lengths. The
+    // product's final sum takes two stages, so the second det product trails the first by two cycles and
+    // meets it in the carry-save stage.
+    localparam int PRODUCT_LATENCY = MULTIPLIER_STAGES + 1;
+    localparam int DET_FIRST_OPERANDS = 2;
+    localparam int DET_ACCUMULATE = DET_FIRST_OPERANDS + PRODUCT_LATENCY;
+    localparam int DET_SECOND_OPERANDS = DET_ACCUMULATE - 2;
+    localparam int DET_PRODUCT = DET_SECOND_OPERANDS + PRODUCT_LATENCY;
+    localparam int RECIPROCAL_START = DET_PRODUCT + 5;
     localparam int Q_OPERANDS = RECIPROCAL_START + RECIPROCAL_CYCLES;
-    localparam int Q_FIRST_ENTRY = Q_OPERANDS + MULTIPLIER_STAGES + 1;   // first entry enters inverse_q
+    localparam int Q_FIRST_ENTRY = Q_OPERANDS + PRODUCT_LATENCY + 2;    // first entry enters inverse_q
     localparam int Q_LAST_ENTRY = Q_FIRST_ENTRY + 2;
 
     logic              start;
@@ -40,20 +44,29 @@ module nsu_correction
     logic              sum_clk;
     logic              magnitude_clk;
     logic              inverse_clk;
+    logic              row_clk;
+    logic              magnitude_high_clk;
 
+    logic              row_valid_q;
+    logic [1:0]        row_slot_q;
+    logic [63:0]       row_data_q;
     logic [33:0]       row_low;
     logic [33:0]       row_high;
     logic [33:0]       adder_a;
     logic [33:0]       adder_b;
     logic              adder_subtract;
+    logic [33:0]       addend_q;              // adder_b, inverted to subtract
+    logic              adder_subtract_q;
     logic [33:0]       adder_sum;
     logic [33:0]       sum_q [3];             // unclamped M00, M01 (also M10), M11
     logic [31:0]       clamped [3];
     logic [2:0]        clamp;
     logic [31:0]       matrix [3];
+    logic [31:0]       matrix_q [3];
     logic              clamp_used;
 
     logic [30:0]       magnitude_or;
+    logic [30:0]       magnitude_or_q;
     logic [4:0]        largest_lg_q;
 
     logic [31:0]       adjugate_entry;
@@ -71,26 +84,33 @@ module nsu_correction
     logic [63:0]       partial_sum_q;
     logic [63:0]       partial_carry_q;
     logic              accumulate;
-    logic [63:0]       product_sum;
+    logic [63:0]       product_save_sum;
+    logic [63:0]       product_save_carry;
+    logic [32:0]       product_low_q;
+    logic [31:0]       product_high_sum_q;
+    logic [31:0]       product_high_carry_q;
     logic [63:0]       product_q;
 
+    logic [32:0]       magnitude_low_q;
+    logic [30:0]       magnitude_high_q;
     logic [62:0]       magnitude_q;
     logic              det_negative_q;
     logic              det_zero_q;
-    logic [5:0]        exponent;
-    logic [23:0]       normalised;
     logic [5:0]        exponent_q;
+    logic [5:0]        shift_q;
+    logic [30:0]       coarse_q;
+    logic [30:0]       normalised;
     logic [23:0]       divisor_q;
     logic              singular_q;
 
     logic              reciprocal_start;
     logic [23:0]       reciprocal;
 
-    logic [55:0]       entry_value;
+    logic [55:0]       entry_q;
     logic [55:0]       entry_redundant;
     logic [5:0]        entry_top;
     logic [5:0]        entry_shift;
-    logic [55:0]       entry_q;
+    logic [55:0]       entry_hold_q;
     logic [5:0]        entry_shift_q;
     logic [23:0]       entry_shifted;
     logic [7:0]        entry_exponent;
@@ -129,9 +149,63 @@ module nsu_correction
         ssat32_low = value[33] & (~&value[32:31] | ~|value[30:0]);
     endfunction
 
+    // ROW INPUT
+    // The rows are registered as they arrive because they come from the return merge across the spine
+    nsu_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (row_valid),
+        .scan_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_valid_q <= 1'b0;
+        end else begin
+            row_valid_q <= row_valid;
+        end
+    end
+
+    // The second operand of the sum is chosen and inverted before the register, so that the slot decode
+    // after it drives only the first operand
+    always_comb begin
+        case (row_slot)
+            2'd0: begin
+                adder_b = 34'($signed(r0));
+                adder_subtract = ~closing0;
+            end
+            2'd1: begin
+                adder_b = ground0 ? 34'd0 : 34'($signed(row_data[31:0]));
+                adder_subtract = 1'b1;
+            end
+            2'd2: begin
+                adder_b = 34'($signed(r1));
+                adder_subtract = ~closing1;
+            end
+            default: begin
+                adder_b = ground1 ? 34'd0 : 34'($signed(row_data[63:32]));
+                adder_subtract = 1'b1;
+            end
+        endcase
+    end
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_slot_q <= '0;
+            row_data_q <= '0;
+            addend_q <= '0;
+            adder_subtract_q <= 1'b0;
+        end else begin
+            row_slot_q <= row_slot;
+            row_data_q <= row_data;
+            addend_q <= adder_b ^ {34{adder_subtract}};
+            adder_subtract_q <= adder_subtract;
+        end
+    end
+
     // SEQUENCER
-    // The last row of M starts the sequence as it arrives
-    assign start = row_valid & (row_slot == 2'd3);
+    // The last row of M starts the sequence as it leaves the input register
+    assign start = row_valid_q & (row_slot_q == 2'd3);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -160,7 +234,7 @@ module nsu_correction
 
     nsu_clock_gate u_sum_gate (
         .clk         (clk),
-        .enable      (row_valid),
+        .enable      (row_valid_q),
         .scan_enable (scan_en),
         .gated_clk   (sum_clk)
     );
@@ -168,35 +242,19 @@ module nsu_correction
     // MATRIX
     // Each entry of M is summed as its rows arrive: M00 and M01 from rows a0 and b0, M11 from rows a1 and b1.
     // Row n holds C[n][0] in bits 31:0 and C[n][1] in bits 63:32, and M is symmetric, so M10 is not formed.
-    assign row_low = 34'($signed(row_data[31:0]));
-    assign row_high = 34'($signed(row_data[63:32]));
+    assign row_low = 34'($signed(row_data_q[31:0]));
+    assign row_high = 34'($signed(row_data_q[63:32]));
 
     always_comb begin
-        case (row_slot)
-            2'd0: begin
-                adder_a = row_low;
-                adder_b = 34'($signed(r0));
-                adder_subtract = ~closing0;
-            end
-            2'd1: begin
-                adder_a = sum_q[0];
-                adder_b = ground0 ? 34'd0 : row_low;
-                adder_subtract = 1'b1;
-            end
-            2'd2: begin
-                adder_a = row_high;
-                adder_b = 34'($signed(r1));
-                adder_subtract = ~closing1;
-            end
-            default: begin
-                adder_a = sum_q[2];
-                adder_b = ground1 ? 34'd0 : row_high;
-                adder_subtract = 1'b1;
-            end
+        case (row_slot_q)
+            2'd0: adder_a = row_low;
+            2'd1: adder_a = sum_q[0];
+            2'd2: adder_a = row_high;
+            default: adder_a = sum_q[2];
         endcase
     end
 
-    assign adder_sum = adder_a + (adder_b ^ {34{adder_subtract}}) + 34'(adder_subtract);
+    assign adder_sum = adder_a + addend_q + 34'(adder_subtract_q);
 
     always_ff @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -204,7 +262,7 @@ module nsu_correction
                 sum_q[k] <= '0;
             end
         end else begin
-            case (row_slot)
+            case (row_slot_q)
                 2'd0: begin
                     sum_q[0] <= adder_sum;
                     sum_q[1] <= row_high;
@@ -247,20 +305,33 @@ module nsu_correction
         end
     end
 
+    // M stays in the sum registers for the whole sequence, so this copy is valid from the second cycle
+    always_ff @(posedge pipeline_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < 3; k++) begin
+                matrix_q[k] <= '0;
+            end
+        end else begin
+            matrix_q <= matrix;
+        end
+    end
+
     // LARGEST ENTRY
     // The highest one of the ORed magnitudes is that of the largest entry, and Mmax = 1 for one event
     always_comb begin
         magnitude_or = '0;
         for (int k = 0; k < 3; k++) begin
-            magnitude_or = magnitude_or | (matrix[k][31] ? 31'(-matrix[k]) : matrix[k][30:0]);
+            magnitude_or = magnitude_or | (matrix_q[k][31] ? 31'(-matrix_q[k]) : matrix_q[k][30:0]);
         end
     end
 
     always_ff @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
+            magnitude_or_q <= '0;
             largest_lg_q <= '0;
         end else begin
-            largest_lg_q <= second_event ? 5'(top_bit({33'b0, magnitude_or})) : 5'd0;
+            magnitude_or_q <= magnitude_or;
+            largest_lg_q <= second_event ? 5'(top_bit({33'b0, magnitude_or_q})) : 5'd0;
         end
     end
 
@@ -270,15 +341,15 @@ module nsu_correction
     always_comb begin
         case (count_q)
             6'(Q_OPERANDS): begin
-                adjugate_entry = matrix[2];
+                adjugate_entry = matrix_q[2];
                 adjugate_negate = 1'b0;
             end
             6'(Q_OPERANDS + 1): begin
-                adjugate_entry = matrix[1];
+                adjugate_entry = matrix_q[1];
                 adjugate_negate = 1'b1;
             end
             default: begin
-                adjugate_entry = matrix[0];
+                adjugate_entry = matrix_q[0];
                 adjugate_negate = 1'b0;
             end
         endcase
@@ -286,11 +357,11 @@ module nsu_correction
 
     always_comb begin
         if (count_q == 6'(DET_FIRST_OPERANDS)) begin
-            operand_a = matrix[0];
-            operand_b = matrix[2];
+            operand_a = matrix_q[0];
+            operand_b = matrix_q[2];
         end else if (count_q == 6'(DET_SECOND_OPERANDS)) begin
-            operand_a = -matrix[1];
-            operand_b = matrix[1];
+            operand_a = -matrix_q[1];
+            operand_b = matrix_q[1];
         end else begin
             operand_a = (adjugate_negate ^ det_negative_q) ? -adjugate_entry : adjugate_entry;
             operand_b = {8'b0, reciprocal};
@@ -298,7 +369,7 @@ module nsu_correction
     end
 
     // MULTIPLIER
-    // Radix-4 Booth rows and a carry-save tree in one stage, the final sum in the next. Each row is the
+    // Radix-4 Booth rows and a carry-save tree in one stage, the final sum in the next two. Each row is the
     // ones' complement of 0, a or 2a with its sign bit inverted, so that one constant row replaces the sign
     // extensions, and a further row adds the ones that complete the negated rows.
     localparam logic [63:0] BOOTH_SIGN_CONSTANT = 64'hAAAA_AAAB_0000_0000;
@@ -352,8 +423,10 @@ module nsu_correction
         level5[2] = level4[3];
     end
 
-    assign accumulate = count_q == 6'(DET_PRODUCT - 1);
-    assign product_sum = partial_sum_q + partial_carry_q + (accumulate ? product_q : 64'd0);
+    // Final sum in halves
+    assign accumulate = count_q == 6'(DET_ACCUMULATE);
+    assign product_save_sum = sum3(partial_sum_q, partial_carry_q, accumulate ? product_q : 64'd0);
+    assign product_save_carry = carry3(partial_sum_q, partial_carry_q, accumulate ? product_q : 64'd0);
 
     always_ff @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -361,17 +434,24 @@ module nsu_correction
             operand_b_q <= '0;
             partial_sum_q <= '0;
             partial_carry_q <= '0;
+            product_low_q <= '0;
+            product_high_sum_q <= '0;
+            product_high_carry_q <= '0;
             product_q <= '0;
         end else begin
             operand_a_q <= operand_a;
             operand_b_q <= operand_b;
             partial_sum_q <= sum3(level5[0], level5[1], level5[2]);
             partial_carry_q <= carry3(level5[0], level5[1], level5[2]);
-            product_q <= product_sum;
+            product_low_q <= {1'b0, product_save_sum[31:0]} + {1'b0, product_save_carry[31:0]};
+            product_high_sum_q <= product_save_sum[63:32];
+            product_high_carry_q <= product_save_carry[63:32];
+            product_q <= {product_high_sum_q + product_high_carry_q + 32'(product_low_q[32]), product_low_q[31:0]};
         end
     end
 
     // DETERMINANT
+    // |det| is the ones' complement plus the sign, carried from the low half into the high half a cycle later
     nsu_clock_gate u_magnitude_gate (
         .clk         (clk),
         .enable      (active_q && count_q == 6'(DET_PRODUCT)),
@@ -381,29 +461,50 @@ module nsu_correction
 
     always_ff @(posedge magnitude_clk or negedge rst_n) begin
         if (!rst_n) begin
-            magnitude_q <= '0;
+            magnitude_low_q <= '0;
+            magnitude_high_q <= '0;
             det_negative_q <= 1'b0;
             det_zero_q <= 1'b0;
         end else begin
-            magnitude_q <= product_q[63] ? 63'(-product_q) : product_q[62:0];
+            magnitude_low_q <= {1'b0, product_q[31:0] ^ {32{product_q[63]}}} + 33'(product_q[63]);
+            magnitude_high_q <= product_q[62:32] ^ {31{product_q[63]}};
             det_negative_q <= product_q[63];
             det_zero_q <= product_q == '0;
         end
     end
 
+    nsu_clock_gate u_magnitude_high_gate (
+        .clk         (clk),
+        .enable      (active_q && count_q == 6'(DET_PRODUCT + 1)),
+        .scan_enable (scan_en),
+        .gated_clk   (magnitude_high_clk)
+    );
+
+    always_ff @(posedge magnitude_high_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            magnitude_q <= '0;
+        end else begin
+            magnitude_q <= {magnitude_high_q + 31'(magnitude_low_q[32]), magnitude_low_q[31:0]};
+        end
+    end
+
     // NORMALISATION AND CHECK
-    assign exponent = top_bit({1'b0, magnitude_q});
-    assign normalised = 24'((magnitude_q << (6'd62 - exponent)) >> 39);
+    // The leading one is registered, then the shift to bit 62 is taken in whole bytes and the rest in bits
+    assign normalised = coarse_q << shift_q[2:0];
 
     always_ff @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
             exponent_q <= '0;
+            shift_q <= '0;
+            coarse_q <= '0;
             divisor_q <= '0;
             singular_q <= 1'b0;
         end else begin
-            exponent_q <= exponent;
-            divisor_q <= normalised;
-            singular_q <= det_zero_q | ({1'b0, exponent} < {2'b00, largest_lg_q} + 7'd4);
+            exponent_q <= top_bit({1'b0, magnitude_q});
+            shift_q <= 6'd62 - top_bit({1'b0, magnitude_q});
+            coarse_q <= 31'((magnitude_q << {shift_q[5:3], 3'b000}) >> 32);
+            divisor_q <= normalised[30:7];
+            singular_q <= det_zero_q | ({1'b0, exponent_q} < {2'b00, largest_lg_q} + 7'd4);
         end
     end
 
@@ -423,22 +524,23 @@ module nsu_correction
 
     // ENTRIES OF Q
     // The shift s makes the mantissa fit 24 bits, and eq = s - L - 24
-    assign entry_value = product_q[55:0];
-    assign entry_redundant = entry_value ^ {56{entry_value[55]}};
+    assign entry_redundant = entry_q ^ {56{entry_q[55]}};
     assign entry_top = top_bit({8'b0, entry_redundant});
     assign entry_shift = (entry_redundant[55:23] == '0) ? 6'd0 : entry_top - 6'd22;
 
     always_ff @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_q <= '0;
+            entry_hold_q <= '0;
             entry_shift_q <= '0;
         end else begin
-            entry_q <= entry_value;
+            entry_q <= product_q[55:0];
+            entry_hold_q <= entry_q;
             entry_shift_q <= entry_shift;
         end
     end
 
-    assign entry_shifted = 24'($signed(entry_q) >>> entry_shift_q);
+    assign entry_shifted = 24'($signed(entry_hold_q) >>> entry_shift_q);
     assign entry_exponent = 8'({2'b00, entry_shift_q} - {2'b00, exponent_q} - 8'd24);
 
     nsu_clock_gate u_inverse_gate (

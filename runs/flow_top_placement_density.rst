@@ -49,8 +49,16 @@ separate build folder (``make place-top BUILD=build/trial-top``).
      - -1.23
      - -175.65
      - ``u_correction/divisor_q[23]``
+   * - density 0.80, correction pipelined
+     - -0.04
+     - -0.08
+     - ``u_correction/partial_carry_q[39]``
 
 The correction still spans about 900 um at 0.80 (x = 1,702 to 2,582 um between the 10th and 90th
-percentiles), which is close to its area divided by the spine height. Its remaining misses are the
-normalising shift into the reciprocal's divisor and the wide product sum, which need pipeline stages in
-the RTL. Not yet done: a fence for the correction, and placement with the clock tree built.
+percentiles), which is close to its area divided by the spine height. Its misses were the
+normalising shift into the reciprocal's divisor and the wide product sum. The correction now registers
+each returned row on arrival, takes the product sum through a carry-save stage with the final add in two
+halves, negates |det| in halves and shifts in three stages (bytes, then bits). The step grows from 501 to
+510 cycles. The last run was made in a private build folder with the same scripts; three endpoints in the
+correction's Booth tree still miss by 0.02 to 0.04 ns, which a register after the third level of the
+carry-save tree would remove at about 2 cycles a step. Not yet done: the top's clock tree and routing.

@@ -90,3 +90,12 @@ fast corners. Figures before the clock tree use ideal clocks.
      - not run
      - not kept
      - flow_top_placement_density.rst
+   * - top, correction pipelined, density 0.80
+     - placement
+     - -0.04
+     - -0.08
+     - not run
+     - not run
+     - not run
+     - not kept
+     - flow_top_placement_density.rst

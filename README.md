@@ -13,9 +13,9 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Step with two events | at most 544 cycles | 501 cycles | testbench `+test=workload`, `signoff run signoff/nsu_top.toml --only bench` |
+| Step with two events | at most 544 cycles | 510 cycles | testbench `+test=workload`, `signoff run signoff/nsu_top.toml --only bench` |
 | Step with two events at LANES = 1 | 160 + 768 = 928 cycles | 908 cycles | `scripts/check_lanes1.sh` |
-| Main clock, placed, slow corner | WNS no worse than -0.36 ns before the clock tree | partition -0.09 ns, top -1.23 ns (missed) | `make place-partition`, `make place-top` (runs/flow_top_placement_density.rst) |
+| Main clock, placed, slow corner | WNS no worse than -0.36 ns before the clock tree | partition -0.09 ns, top -0.04 ns | `make place-partition`, `make place-top` (runs/flow_top_placement_density.rst) |
 | Main clock, routed partition, slow corner | setup and hold met with extracted parasitics | setup -0.577 ns (missed), hold +0.056 ns | `make signoff-partition` (runs/signoff_partition_first.rst) |
 | SRAM input hold before repair (review R10) | met at both corners | worst +0.000 ns fast, +0.080 ns slow | `make cts-partition` (runs/flow_partition_clock_tree.rst) |
 | Partition DRC and LVS | clean | 0 markers, LVS pass | `make signoff-partition` |

@@ -347,6 +347,7 @@ Every strobe that the top samples claims the next block of 32 current beats that
 A strobe that starts a step takes its block for the solve.
 A strobe that is dropped (a step or a load running, or CONTROL.RUN clear) has its block discarded as the beats arrive or from the FIFO.
 Only the dropped strobes of a running step or load set OVERRUN.
+The count of blocks still to be discarded saturates at 255, so a source that stops sending currents while more than 255 strobes are dropped loses the alignment of its blocks until the next reset.
 
 Load
 ~~~~
@@ -354,6 +355,7 @@ Load
 The inverse is loaded through the injection stream with ``inj_load`` set, 1,024 entries in row-major order.
 A load starts only between steps, writes the active bank of every lane, and on its last beat copies the base state (BASE) into STATE.
 A strobe sampled in the same cycle as the first load beat leaves the input register wins, and the load then waits for that step to end.
+A strobe sampled by the edge that takes the last load beat is dropped with OVERRUN, because its toggles were formed before STATE took the base state.
 
 A load beat at the head of the stream can block the currents of the running step, since they are behind it in the same ordered stream.
 When the running step reaches the solve without its 32 currents and the head of the stream is a load beat, the step ends without voltages and sets ABORTED, the load starts, and the step's block of currents is discarded when it arrives.

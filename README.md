@@ -11,6 +11,8 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 
 ## Targets
 
+The partition's layout and sign-off figures were measured at commit a9ba818, and every other figure at commit 635a9ad (the partition's RTL is the same in both).
+
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Step with two events | at most 544 cycles | 510 cycles | testbench `+test=workload`, `signoff run signoff/nsu_top.toml --only bench` |

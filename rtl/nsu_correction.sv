@@ -312,7 +312,9 @@ module nsu_correction
                 matrix_q[k] <= '0;
             end
         end else begin
-            matrix_q <= matrix;
+            for (int k = 0; k < 3; k++) begin
+                matrix_q[k] <= matrix[k];
+            end
         end
     end
 

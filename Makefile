@@ -14,7 +14,8 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl
 .PHONY: signoff ci ci-model ci-bench-partition ci-bench-top ci-early-partition ci-early-top ci-lanes1 ci-reset-x \
 	vectors check-lanes1 check-reset-x flow flow-partition flow-top synth-partition floorplan-partition scan-partition pdn-partition \
 	global-place-partition place-partition views-partition check-floorplan-partition ci-partition synth-top floorplan-top \
-	scan-top pdn-top global-place-top place-top check-floorplan-top clean-flow FORCE
+	scan-top pdn-top global-place-top place-top check-floorplan-top check-scan-partition check-scan-top \
+	check-flat-timing check-budgets check-clocks clean-flow FORCE
 
 # CI
 # The landing checks: model tests, the bench with mutants and coverage at both levels, the partition through
@@ -66,8 +67,11 @@ define stamp
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
+# The top reads the routed partition's abstract and timing views
+TOP_VIEWS ?= $(PARTITION)/views
+
 define openroad
-	DESIGN=$(1) OUT=$(@D) THREADS=$(THREADS) PARTITION_VIEWS=$(PARTITION) \
+	DESIGN=$(1) OUT=$(@D) THREADS=$(THREADS) PARTITION_VIEWS=$(TOP_VIEWS) \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(@D)/$(2).log flow/$(2).tcl
 endef
 
@@ -131,10 +135,32 @@ ci-partition: check-floorplan-partition
 include flow/backend.mk
 
 # SIGN-OFF
-# Every level from the RTL to GDS and the sign-off runs. The top has no stages after placement yet, so its
-# run fails on the missing routed database until they exist.
-signoff: signoff-partition place-top
-	$(SIGNOFF) run signoff/nsu_top.toml -j $(THREADS) --out $(BUILD)/signoff/top
+# Every level from the RTL to GDS, the sign-off runs and the project's own checks of the final layouts.
+# Every part runs, so that one miss does not hide the rest, and the target fails if any part failed.
+SIGNOFF_PARTS := signoff-partition signoff-top check-floorplan-partition check-floorplan-top check-scan-partition \
+	check-scan-top check-flat-timing check-budgets check-clocks check-reset-x
+
+signoff:
+	@failed=""; for part in $(SIGNOFF_PARTS); do \
+		$(MAKE) --no-print-directory $$part THREADS=$(THREADS) || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every part passed"
+
+# OWN CHECKS OF THE FINAL LAYOUTS
+check-scan-partition: $(PARTITION)/final.odb
+	scripts/check_scan.sh --level partition $(if $(FAULT),--fault $(FAULT))
+
+check-scan-top: $(TOP)/final.odb
+	scripts/check_scan.sh --level top $(if $(FAULT),--fault $(FAULT))
+
+check-flat-timing: $(TOP)/final.odb $(PARTITION)/final.odb
+	scripts/check_flat_timing.sh $(if $(FAULT),--fault $(FAULT)) $(FLAT_ARGS)
+
+check-budgets: $(TOP)/final.odb $(PARTITION)/final.odb
+	scripts/check_budgets.sh $(if $(FAULT),--fault $(FAULT)) $(FLAT_ARGS)
+
+check-clocks: $(TOP)/final.odb $(PARTITION)/final.odb
+	scripts/check_clocks.sh $(if $(FAULT),--fault $(FAULT)) $(FLAT_ARGS)
 
 # TOP
 synth-top: $(TOP)/synth.v
@@ -150,8 +176,8 @@ $(TOP)/synth.v: $(TOP)/synth.sha
 	DESIGN=nsu_top OUT=$(@D) RTL_FILES="$(TOP_RTL)" BLACKBOXES=nsu_partition \
 		$(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
 
-$(TOP)/floorplan.sha: $(TOP)/synth.v $(PARTITION)/nsu_partition.lef FORCE
-	$(call stamp,$< $(PARTITION)/nsu_partition.lef flow/floorplan_top.tcl flow/check_macros.tcl $(FLOW_COMMON) \
+$(TOP)/floorplan.sha: $(TOP)/synth.v $(TOP_VIEWS)/nsu_partition.lef FORCE
+	$(call stamp,$< $(TOP_VIEWS)/nsu_partition.lef flow/floorplan_top.tcl flow/check_macros.tcl $(FLOW_COMMON) \
 		constraints/nsu_top.func.sdc)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sha
 	$(call openroad,nsu_top,floorplan_top)
@@ -167,13 +193,14 @@ $(TOP)/pdn.odb: $(TOP)/pdn.sha
 	$(call openroad,nsu_top,pdn_top)
 
 $(TOP)/global_place.sha: $(TOP)/pdn.odb FORCE
-	$(call stamp,$< $(wildcard $(PARTITION)/nsu_partition_*.lib) flow/global_place.tcl flow/scan_chains.tcl \
+	$(call stamp,$< $(TOP_VIEWS)/nsu_partition_slow.lib flow/global_place.tcl flow/scan_chains.tcl \
 		$(FLOW_COMMON) constraints/nsu_top.func.sdc)
 $(TOP)/global_place.odb: $(TOP)/global_place.sha
 	$(call openroad,nsu_top,global_place)
 
 $(TOP)/place.sha: $(TOP)/global_place.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/fanout_trees.tcl $(FLOW_COMMON) constraints/nsu_top.func.sdc)
+	$(call stamp,$< $(TOP_VIEWS)/nsu_partition_slow.lib flow/place.tcl flow/fanout_trees.tcl $(FLOW_COMMON) \
+		constraints/nsu_top.func.sdc)
 $(TOP)/place.odb: $(TOP)/place.sha
 	$(call openroad,nsu_top,place)
 

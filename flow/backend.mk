@@ -21,8 +21,15 @@ $(PARTITION)/route.sha: $(PARTITION)/cts.odb FORCE
 $(PARTITION)/route.odb: $(PARTITION)/route.sha
 	$(call openroad,nsu_partition,route_partition)
 
-$(PARTITION)/final.sha: $(PARTITION)/route.odb FORCE
-	$(call stamp,$< flow/finish_partition.tcl flow/check_supplies.tcl $(BACKEND_COMMON))
+# The routed wires are extracted in a session of their own, because extraction drops the router's patches
+$(PARTITION)/extract.sha: $(PARTITION)/route.odb FORCE
+	$(call stamp,$< flow/extract.tcl $(BACKEND_COMMON))
+$(PARTITION)/routed_slow.spef: $(PARTITION)/extract.sha
+	$(call openroad,nsu_partition,extract)
+
+$(PARTITION)/final.sha: $(PARTITION)/route.odb $(PARTITION)/routed_slow.spef FORCE
+	$(call stamp,$< $(PARTITION)/routed_slow.spef $(PARTITION)/routed_fast.spef flow/finish_partition.tcl \
+		flow/check_supplies.tcl $(BACKEND_COMMON))
 $(PARTITION)/final.odb: $(PARTITION)/final.sha
 	$(call openroad,nsu_partition,finish_partition)
 
@@ -42,4 +49,46 @@ $(PARTITION)/views/nsu_partition.lef: $(PARTITION)/views/views.sha
 	done
 
 signoff-partition: $(PARTITION)/final.gds $(PARTITION)/synth.v
-	$(SIGNOFF) run signoff/nsu_partition.toml -j $(THREADS) --out $(BUILD)/signoff/partition
+	$(SIGNOFF) run signoff/nsu_partition.toml -j $(THREADS) --out $(BUILD)/signoff/partition $(if $(RECORD),--record)
+
+# TOP BACKEND
+TOP_BACKEND_COMMON := flow/backend.tcl $(FLOW_COMMON) constraints/nsu_top.func.sdc \
+	$(TOP_VIEWS)/nsu_partition_slow.lib $(TOP_VIEWS)/nsu_partition_fast.lib
+
+.PHONY: cts-top route-top final-top gds-top signoff-top
+
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+
+$(TOP)/cts.sha: $(TOP)/place.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/fanout_trees.tcl $(TOP_BACKEND_COMMON))
+$(TOP)/cts.odb: $(TOP)/cts.sha
+	$(call openroad,nsu_top,cts)
+
+$(TOP)/route.sha: $(TOP)/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(TOP_BACKEND_COMMON))
+$(TOP)/route.odb: $(TOP)/route.sha
+	$(call openroad,nsu_top,route)
+
+$(TOP)/extract.sha: $(TOP)/route.odb FORCE
+	$(call stamp,$< flow/extract.tcl $(TOP_BACKEND_COMMON))
+$(TOP)/routed_slow.spef: $(TOP)/extract.sha
+	$(call openroad,nsu_top,extract)
+
+$(TOP)/final.sha: $(TOP)/route.odb $(TOP)/routed_slow.spef FORCE
+	$(call stamp,$< $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef flow/finish.tcl flow/check_supplies.tcl \
+		$(TOP_BACKEND_COMMON))
+$(TOP)/final.odb: $(TOP)/final.sha
+	$(call openroad,nsu_top,finish)
+
+$(TOP)/gds.sha: $(TOP)/final.odb $(PARTITION)/final.gds FORCE
+	$(call stamp,$(TOP)/final.def $(TOP_VIEWS)/nsu_partition.lef $(PARTITION)/final.gds flow/gds.py)
+$(TOP)/final.gds: $(TOP)/gds.sha
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(TOP)/final.def -rd design=nsu_top \
+		-rd blocks=$(abspath $(TOP_VIEWS)/nsu_partition.lef):$(abspath $(PARTITION)/final.gds) \
+		-rd out_file=$@ > $(TOP)/gds.log 2>&1 || (tail $(TOP)/gds.log; exit 1)
+
+signoff-top: $(TOP)/final.gds $(TOP)/synth.v
+	$(SIGNOFF) run signoff/nsu_top.toml -j $(THREADS) --out $(BUILD)/signoff/top $(if $(RECORD),--record)

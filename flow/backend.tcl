@@ -16,13 +16,11 @@ set sram_branch_delay 0.05e-9
 set sram_branch_delay_per_um 0.30e-12
 
 # REPAIR
-set setup_margin 0.05
+# Global routing's estimates read about 0.2 ns short of the extracted slow corner on the lane MACs
+set setup_margin 0.15
 set hold_margin 0.06
 set slew_margin 20
 set cap_margin 20
-# Long nets across the logic band, such as lane 0's voltages on their way to the south pins, were left
-# with 1 ns edges that repair_timing did not mend; buffering every wire over this length closed them
-set max_wire_length 300
 
 # ROUTING
 set diode_cell sg13g2_antennanp
@@ -33,17 +31,21 @@ set detail_route_iterations 64
 set routing_antenna_rounds 3
 
 # FINISH
+set routed_setup_margin 0.05
 set routed_hold_margin 0.12
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 proc open_corner_checkpoint {name} {
-    global out platform_dir sram_dir sram_macros cell_corner sram_corner repair_corners
+    global out design platform_dir sram_dir sram_macros cell_corner sram_corner repair_corners partition_views
     define_corners {*}$repair_corners
     foreach corner $repair_corners {
         read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
         foreach macro $sram_macros {
             read_liberty -corner $corner $sram_dir/lib/${macro}_$sram_corner($corner).lib
+        }
+        if {$design eq "nsu_top"} {
+            read_liberty -corner $corner $partition_views/nsu_partition_[dict get {slow slow typical typ fast fast} $corner].lib
         }
     }
     read_db $out/$name.odb
@@ -86,4 +88,63 @@ proc report_corner_slack {stage report} {
         }
     }
     close $channel
+}
+
+# The placement and pins of every instance, and the pins of every net, before an edit of a routed design
+proc routed_snapshot {} {
+    set block [ord::get_db_block]
+    set instances {}
+    foreach inst [$block getInsts] {
+        dict set instances [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        dict set nets [$net getName] [net_pins $net]
+    }
+    return [list $instances $nets]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Wires of signal nets whose pins changed, or whose instances moved or changed master, are destroyed so
+# that the incremental routes rebuild them; the rest keep their routing
+proc destroy_touched_wires {snapshot} {
+    lassign $snapshot instances nets
+    set block [ord::get_db_block]
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+        if {![dict exists $instances $name] || [dict get $instances $name] ne $now} {
+            dict set moved $name 1
+        }
+    }
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set touched [expr {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [net_pins $net]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $moved [[$iterm getInst] getName]]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {$touched} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco: [dict size $moved] instances new, moved or resized; wires of $destroyed nets destroyed"
+    return $destroyed
 }

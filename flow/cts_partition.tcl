@@ -4,7 +4,7 @@ source $flow_dir/fanout_trees.tcl
 
 open_corner_checkpoint place
 read_constraints [flow_sdc_files]
-set_flow_rc
+set_flow_rc $repair_corners
 set_dont_use $dont_use
 set_routing_layers -signal [join $routing_layers($design) -]
 set block [ord::get_db_block]

@@ -87,22 +87,16 @@ foreach {index column row orientation} {0 0 1 R0 1 1 1 R0 2 0 0 MX 3 1 0 MX} {
     $inst setPlacementStatus FIRM
 }
 
-# Each partition's pin group, in die coordinates
-set pin_group {}
-foreach {index inst} $partitions {
-    set xs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq ""} continue
-        set box [$iterm getBBox]
-        lappend xs [expr {[$box xMin] / 1e3}] [expr {[$box xMax] / 1e3}]
-    }
-    dict set pin_group $index [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
-}
+set channel_lx [expr {$margin_x + $partition_width}]
+set channel_ux [expr {$channel_lx + $channel}]
 
 # SPINE SRAMS
-# The descriptor SRAM sits at the west end next to step control, and the column SRAM between the pin groups
-# of partitions 1 and 3. Both lie on the spine's centre line, so the broadcast registers keep the rows above
-# and below them, right at the partition pins.
+# Each SRAM is 785 um wide and blocks Metal2 to Metal4 over its length, so routes can cross it upright only
+# on TopMetal1. On the spine's centre line the wires between its upper and lower halves overflowed there.
+# Both SRAMs therefore lie against an edge of the spine with their pins facing the logic, clear of the
+# partitions' pin groups: the descriptor SRAM against the south edge at the east end of the west half, so
+# that the register port's wires reach the spine down the north channel beside it, and the column SRAM
+# against the north edge at the east end of the spine, beside the correction.
 set descriptor [lsearch -inline -glob [lmap inst $srams {list [$inst getName] $inst}] *u_descriptor_store*]
 set column [lsearch -inline -glob [lmap inst $srams {list [$inst getName] $inst}] *u_column_store*]
 if {$descriptor eq "" || $column eq ""} {
@@ -112,13 +106,12 @@ set descriptor [lindex $descriptor 1]
 set column [lindex $column 1]
 set sram_width [expr {[[$descriptor getMaster] getWidth] / 1e3}]
 set sram_height [expr {[[$descriptor getMaster] getHeight] / 1e3}]
-set sram_y [expr {$spine_ly + $row_height * round(($spine_height - $sram_height) / 2 / $row_height)}]
-set descriptor_x [expr {$margin_x + $site_width * ceil($top_sram_halo / $site_width)}]
-lassign [dict get $pin_group 1] group_lx group_ux
-set column_x [expr {$site_width * round((($group_lx + $group_ux) / 2 - $sram_width / 2) / $site_width)}]
-set column_x [expr {max($column_x, $descriptor_x + $sram_width + 2 * $top_sram_halo)}]
-place_macro -macro_name [$descriptor getName] -location [list $descriptor_x $sram_y] -orientation R0 -exact
-place_macro -macro_name [$column getName] -location [list $column_x $sram_y] -orientation R0 -exact
+set descriptor_y [expr {$spine_ly + $row_height * ceil($top_sram_halo / $row_height)}]
+set column_y [expr {$spine_ly + $row_height * floor(($spine_height - $sram_height - $top_sram_halo) / $row_height)}]
+set descriptor_x [expr {$site_width * floor(($channel_lx - $top_sram_halo - $sram_width) / $site_width)}]
+set column_x [expr {$site_width * floor(($margin_x + $core_width - $top_sram_halo - $sram_width) / $site_width)}]
+place_macro -macro_name [$descriptor getName] -location [list $descriptor_x $descriptor_y] -orientation MX -exact
+place_macro -macro_name [$column getName] -location [list $column_x $column_y] -orientation R0 -exact
 $descriptor setPlacementStatus FIRM
 $column setPlacementStatus FIRM
 
@@ -129,8 +122,6 @@ foreach inst $srams {
     create_blockage -region [list [expr {[$box xMin] / 1e3 - $top_sram_halo}] [expr {[$box yMin] / 1e3 - $top_sram_halo}] \
         [expr {[$box xMax] / 1e3 + $top_sram_halo}] [expr {[$box yMax] / 1e3 + $top_sram_halo}]]
 }
-set channel_lx [expr {$margin_x + $partition_width}]
-set channel_ux [expr {$channel_lx + $channel}]
 create_blockage -region [list $channel_lx $margin_y $channel_ux $spine_ly]
 create_blockage -region [list $channel_lx $spine_uy $channel_ux [expr {$margin_y + $core_height}]]
 

@@ -31,6 +31,11 @@ empty_allowed = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_c
 cell_gds = [os.path.join(platform_dir, "gds", "sg13g2_stdcell.gds")]
 cell_gds += [os.path.join(kit_dir, "sg13g2_sram", "gds", macro + ".gds") for macro in sram_macros]
 
+# HARDENED PARTITIONS
+# At the top, the partition's abstract and its own GDS come from its build
+block_views = [pair.split(":") for pair in globals().get("blocks", "").split(",") if pair]
+options.lefdef_config.lef_files = options.lefdef_config.lef_files + [lef for lef, _ in block_views]
+
 # DEF AND CELL LAYOUTS
 layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
@@ -38,8 +43,20 @@ top_index = layout.cell(design).cell_index()  # noqa: F821
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
-for path in cell_gds:
-    layout.read(path)
+
+# A partition's GDS holds its own copies of the cells and SRAMs, so each cell is taken from the first file
+# that has it: the partitions first, then the kit
+if block_views:
+    for cell in layout.each_cell():
+        if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+            cell.ghost_cell = True
+    read_options = pya.LoadLayoutOptions()
+    read_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    for path in [gds for _, gds in block_views] + cell_gds:
+        layout.read(path, read_options)
+else:
+    for path in cell_gds:
+        layout.read(path)
 
 # TOP CELL ONLY
 final = pya.Layout()

@@ -99,9 +99,62 @@ proc check_constraints {report} {
     }
 }
 
-proc set_flow_rc {} {
-    global platform_dir
-    source $platform_dir/setRC.tcl
+# The kit's wire estimates are nominal. Each corner's capacitance is scaled as its extracted parasitics are
+# (wire_cap_scale), so that repair sees the slow corner's heavier wires. Without corners, the one loaded
+# is the slow corner.
+proc set_flow_rc {{corners {}}} {
+    global platform_dir wire_cap_scale
+    set channel [open $platform_dir/setRC.tcl]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    foreach corner [expr {[llength $corners] ? $corners : {slow}}] {
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+            set words [regexp -inline -all {\S+} $line]
+            set index [lsearch -exact $words -capacitance]
+            if {$index >= 0} {
+                lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $wire_cap_scale($corner)}]
+            }
+            if {[llength $corners]} {
+                lappend words -corner $corner
+            }
+            {*}$words
+        }
+    }
+}
+
+# Extracted parasitics for each corner: one nominal extraction, written once a corner with its capacitance
+# scaled by wire_cap_scale through the SPEF's capacitance unit, and read. Without corners, the one loaded
+# is named. Extraction drops the router's patches, so the database must not be routed or saved after it.
+proc extract_corner_parasitics {rules prefix {corners {}} {single slow}} {
+    global out wire_cap_scale
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $rules
+    set nominal $out/${prefix}_nominal.spef
+    write_spef $nominal
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    foreach corner [expr {[llength $corners] ? $corners : [list $single]}] {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $wire_cap_scale($corner) PF" copy]} {
+            error "extraction: $nominal has no capacitance unit of 1 PF"
+        }
+        set channel [open $out/${prefix}_$corner.spef w]
+        puts -nonewline $channel $copy
+        close $channel
+    }
+    read_corner_parasitics $prefix $corners $single
+}
+
+proc read_corner_parasitics {prefix {corners {}} {single slow}} {
+    global out
+    if {[llength $corners]} {
+        foreach corner $corners {
+            read_spef -corner $corner $out/${prefix}_$corner.spef
+        }
+    } else {
+        read_spef $out/${prefix}_$single.spef
+    }
 }
 
 proc flow_sdc_files {} {

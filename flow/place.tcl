@@ -10,7 +10,7 @@ set_routing_layers -signal [join $routing_layers($design) -]
 # ELECTRICAL AND SETUP REPAIR
 build_fanout_trees $fanout_tree_min_loads $fanout_tree_buffer $fanout_tree_fanout
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 # The resizer counts utilization over the whole core, so at the top the partitions take most of it
 repair_timing -setup -max_utilization $repair_max_utilization($design) -skip_last_gasp
 

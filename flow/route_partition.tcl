@@ -4,7 +4,7 @@ source $flow_dir/backend.tcl
 open_corner_checkpoint cts
 set ::clock_tree_built 1
 read_constraints [flow_sdc_files]
-set_flow_rc
+set_flow_rc $repair_corners
 set_dont_use $dont_use
 set_routing_layers -signal [join $routing_layers($design) -]
 foreach {layer adjustment} $layer_adjustment {

@@ -95,6 +95,7 @@ proc output_net {inst} {
 }
 
 proc stitch_scan_chains {chains_by_clock max_length report} {
+    global scan_out_buffer
     set block [ord::get_db_block]
 
     # SCAN REGISTERS
@@ -224,6 +225,21 @@ proc stitch_scan_chains {chains_by_clock max_length report} {
                 $bterm connect $net
             }
             odb::dbNet_destroy $out_net
+            # A scan output that the RTL ties low gets no port buffer from buffer_ports, so the chain's
+            # last register would drive the port itself: it gets a buffer of its own
+            if {[llength [$net getBTerms]]} {
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$index]
+                set port_net [odb::dbNet_create $block scan_out_port_$index]
+                lassign [$last getLocation] x y
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                foreach bterm [$net getBTerms] {
+                    $bterm disconnect
+                    $bterm connect $port_net
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $port_net
+            }
             puts $channel [format "%-12s %-12s %-8s %5d  %s .. %s" $scan_in $scan_out $clock $length [$first getName] [$last getName]]
             incr index
         }

@@ -30,6 +30,13 @@ set abc_load_ff 6.0
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 set keep_hierarchy_cost 4000
 
+# PARASITICS
+# The sign-off times the slow corner with the extracted capacitance raised by 12% and the fast corner with it
+# lowered by 12% (its max and min RC); the flow estimates and extracts each corner alike
+set wire_cap_scale(slow) 1.12
+set wire_cap_scale(typical) 1.0
+set wire_cap_scale(fast) 0.88
+
 # CONSTRAINTS
 set asynchronous_inputs(nsu_partition) {}
 set asynchronous_inputs(nsu_top) {rst_n rst_csr_n}
@@ -70,17 +77,24 @@ set sram_strap_pitch 15.12
 
 # SCAN
 set scan_max_length 1600
+set scan_out_buffer sg13g2_buf_4
 set scan_chains(nsu_partition) {clk 3}
 set scan_chains(nsu_top) {clk 2 clk_csr 1}
 
 # PLACEMENT
+# Long nets, such as lane 0's voltages on their way to the partition's south pins and the top's stream
+# control across the spine, were left with 1 to 1.5 ns edges that repair_timing did not mend; buffering
+# every wire over this length closed them
+set max_wire_length 300
 set fanout_tree_min_loads 1000
 set fanout_tree_buffer sg13g2_buf_4
 set fanout_tree_fanout 8
 set place_density(nsu_partition) 0.62
 # The spine is long and thin, and at the partition's density the placer spread each top unit over 1.5 mm
-# of it (the correction's 12,000 cells from x = 1,150 to 2,725 um), so the top packs its units tighter
-set place_density(nsu_top) 0.80
+# of it (the correction's 12,000 cells from x = 1,150 to 2,725 um), so the top packs its units tighter.
+# At 0.80 the clock tree's repair and hold buffers found no room, and legalisation moved the correction's
+# adder cells by up to 130 um, which cost 3 ns at the slow corner.
+set place_density(nsu_top) 0.70
 set detail_max_displacement {600 1000}
 set timing_driven_placement 1
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -26,8 +26,7 @@ foreach sdc [flow_sdc_files] {
 set ::clock_tree_built 1
 read_constraints $view_sdc_files
 set_flow_rc
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corner_parasitics $platform_dir/rcx_patterns.rules views/view {} $corner
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/nsu_partition.lef

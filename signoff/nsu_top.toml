@@ -74,3 +74,19 @@ scheme = "reset"
 from = ["rst_n", "rst_csr_n"]
 modes = ["func"]
 reason = "both resets are released through two-stage reset synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request_q", "u_csr.acknowledge_q"]
+reason = "four-phase handshake of the register port: the request goes to clk and the acknowledge back to clk_csr, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["desc_access_address", "desc_access_wdata", "desc_access_write", "u_descriptor_store.enable_target"]
+reason = "address, write data and direction are held in clk_csr from the cycle before the request rises until the acknowledge returns, and clk uses them only while the synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_data_q"]
+to = ["csr_rdata"]
+reason = "read data is held in clk from the acknowledge until the request falls, and clk_csr captures it only on the synchronised acknowledge"

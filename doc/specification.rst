@@ -430,6 +430,8 @@ Top
 ~~~
 
 A horizontal spine runs from the west edge to the east edge and holds all top logic and both 64x64 SRAMs.
+Each SRAM is 785 um wide and blocks Metal2 to Metal4, so it lies against an edge of the spine with its pins facing the logic and clear of the partitions' pin groups.
+The descriptor SRAM sits against the south edge next to the channels, and the column SRAM against the north edge at the east end.
 Partitions 0 and 1 sit above it in R0 with their pin edges facing down, and partitions 2 and 3 below it in MX with their pin edges facing up.
 The channels between partitions 0 and 1 and between 2 and 3 carry only the register port (north) and scan (south) to the spine.
 The west inputs enter at the west end of the spine, the broadcast and return stations sit opposite each partition's pin group, and the voltage stream leaves at the east end.
@@ -440,8 +442,23 @@ Clocks
 ~~~~~~
 
 ``clk`` enters on the west edge at the middle of the spine, and ``clk_csr`` on the north edge.
-Inside the partition each lane SRAM's clock pin is driven from its own early branch, 0.5 to 0.9 ns ahead of the registers around it, which meets the macros' input hold and gives the read path that time.
+Inside the partition each lane SRAM's clock pin is driven from its own early branch ahead of the registers around it, which meets the macros' input hold and gives the read path that time.
+The top's SRAMs get such branches too.
 The top's tree treats each partition clock pin as a sink with the insertion delay of the partition's timing view.
+
+The sign-off command judges skew only at port registers, so the flat layout is held to these targets at every corner and mode:
+
+=====================================================  ==========
+Clock target (``clk``)                                 Limit
+=====================================================  ==========
+skew over one partition copy's registers               0.35 ns
+mean latency in a partition, from its clock pin         2.0 ns
+skew over all registers of both levels                 0.5 ns
+mean latency of all registers, from the clock port      4.0 ns
+SRAM clock pins ahead of their registers, slow corner  0.5 to 0.9 ns
+=====================================================  ==========
+
+The SDC sets no limit on clock-path slew, so clock slew is reported and not judged.
 Clock gates come only from ``nsu_clock_gate``, with their test enable on ``scan_en``.
 
 Scan

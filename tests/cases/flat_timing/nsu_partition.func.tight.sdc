@@ -1,0 +1,36 @@
+# The partition's functional constraints with the return outputs' budget cut from 2.5 to 1.0 ns
+# CLOCKS
+create_clock -name clk -period 7.14 [get_ports clk]
+set_clock_uncertainty -setup 0.21 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+
+# BROADCAST AND RETURN
+# The partition registers every input and output at its pins, and the top registers the broadcast and
+# the return right opposite each pin group. A port path is then a register, the wire across the spine
+# edge and one register input, about 1 ns in the farthest of the four placements, so 2.5 ns on each
+# side holds in every context and leaves the rest of the period inside the partition.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set partition_inputs [get_ports {rst_n partition_id* bcast_*}]
+set_input_delay {*}$outside -max 2.5 $partition_inputs
+set_input_delay {*}$outside -min 0.0 $partition_inputs
+set_output_delay {*}$outside -max 1.0 [get_ports ret_*]
+set_output_delay {*}$outside -min 0.0 [get_ports ret_*]
+
+# SCAN PORTS
+# Scan enable and the chain ends are static in functional mode. They take the broadcast budget so that
+# their trees are timed without steering placement.
+set_input_delay {*}$outside -max 2.5 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 2.5 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -68,7 +68,7 @@ $(TOP)/cts.odb: $(TOP)/cts.sha
 	$(call openroad,nsu_top,cts)
 
 $(TOP)/route.sha: $(TOP)/cts.odb FORCE
-	$(call stamp,$< flow/route.tcl $(TOP_BACKEND_COMMON))
+	$(call stamp,$< flow/route.tcl flow/route_layers.tcl $(TOP_BACKEND_COMMON))
 $(TOP)/route.odb: $(TOP)/route.sha
 	$(call openroad,nsu_top,route)
 
@@ -78,7 +78,7 @@ $(TOP)/routed_slow.spef: $(TOP)/extract.sha
 	$(call openroad,nsu_top,extract)
 
 $(TOP)/final.sha: $(TOP)/route.odb $(TOP)/routed_slow.spef FORCE
-	$(call stamp,$< $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef flow/finish.tcl flow/check_supplies.tcl \
+	$(call stamp,$< $(TOP)/routed_slow.spef $(TOP)/routed_fast.spef flow/finish.tcl flow/route_layers.tcl flow/check_supplies.tcl \
 		$(TOP_BACKEND_COMMON))
 $(TOP)/final.odb: $(TOP)/final.sha
 	$(call openroad,nsu_top,finish)
@@ -92,3 +92,12 @@ $(TOP)/final.gds: $(TOP)/gds.sha
 
 signoff-top: $(TOP)/final.gds $(TOP)/synth.v
 	$(SIGNOFF) run signoff/nsu_top.toml -j $(THREADS) --out $(BUILD)/signoff/top $(if $(RECORD),--record)
+
+# LAYOUT PICTURES
+# Committed to runs/ with the run that made them
+.PHONY: pictures
+pictures: $(PARTITION)/final.gds $(TOP)/final.gds
+	$(KLAYOUT) -zz -r flow/picture.py -rd gds_file=$(PARTITION)/final.gds -rd out_file=runs/nsu_partition_layout.png \
+		-rd width=1500 -rd height=1000
+	$(KLAYOUT) -zz -r flow/picture.py -rd gds_file=$(TOP)/final.gds -rd out_file=runs/nsu_top_layout.png \
+		-rd width=1500 -rd height=1170

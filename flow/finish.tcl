@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/backend.tcl
+source $flow_dir/route_layers.tcl
 
 open_corner_checkpoint route
 set ::clock_tree_built 1
@@ -7,7 +8,7 @@ read_constraints [flow_sdc_files]
 set_flow_rc $repair_corners
 set_dont_use $dont_use
 set_routing_layers -signal [join $routing_layers($design) -]
-foreach {layer adjustment} $layer_adjustment {
+foreach {layer adjustment} $route_layer_adjustment($design) {
     if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -33,7 +34,7 @@ repair_timing -hold -hold_margin $routed_hold_margin -max_utilization $repair_ma
 report_corner_slack "repaired" $report
 detailed_placement -max_displacement $detail_max_displacement
 destroy_touched_wires $snapshot
-global_route -end_incremental
+global_route -end_incremental {*}[expr {$route_allow_congestion($design) ? "-allow_congestion" : ""}]
 set route_args [list -output_drc $out/final_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1]
 detailed_route {*}$route_args
 for {set round 1} {$round <= $routing_antenna_rounds && [check_antennas]} {incr round} {

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/backend.tcl
+source $flow_dir/route_layers.tcl
 
 open_corner_checkpoint cts
 set ::clock_tree_built 1
@@ -7,7 +8,7 @@ read_constraints [flow_sdc_files]
 set_flow_rc $repair_corners
 set_dont_use $dont_use
 set_routing_layers -signal [join $routing_layers($design) -]
-foreach {layer adjustment} $layer_adjustment {
+foreach {layer adjustment} $route_layer_adjustment($design) {
     if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -42,7 +43,8 @@ if {$design eq "nsu_partition"} {
 }
 
 # GLOBAL ROUTE
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $out/route_congestion.rpt \
+global_route -congestion_iterations $route_congestion_iterations($design) \
+    {*}[expr {$route_allow_congestion($design) ? "-allow_congestion" : ""}] -congestion_report_file $out/route_congestion.rpt \
     -verbose
 estimate_parasitics -global_routing
 report_corner_slack "global" $report
@@ -55,7 +57,8 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utili
     -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement -max_displacement $detail_max_displacement
-global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
+global_route -end_incremental {*}[expr {$route_allow_congestion($design) ? "-allow_congestion" : ""}] \
+    -congestion_report_file $out/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corner_slack "repaired" $report
 

@@ -99,3 +99,21 @@ fast corners. Figures before the clock tree use ideal clocks.
      - not run
      - not kept
      - flow_top_placement_density.rst
+   * - partition, corner capacitance, routed repair
+     - routing
+     - +0.07 (extracted)
+     - 0.00
+     - +0.08
+     - 0
+     - 0
+     - 64%, 566,238 um2 of cells
+     - signoff_partition_second.rst
+   * - partition, sign-off at 228f5d5
+     - sign-off, PASS
+     - +0.074
+     - 0.00
+     - +0.083
+     - 0
+     - 0
+     - 566,238 um2 of cells
+     - signoff_partition_second.rst

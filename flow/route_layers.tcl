@@ -1,0 +1,13 @@
+# ROUTING LAYER ADJUSTMENTS
+# At the top, the stream and broadcast wires pass the descriptor SRAM at the spine's west end, and global
+# routing overflowed there with the partition's adjustments (1,470 after three iterations, 94 with these)
+set route_layer_adjustment(nsu_partition) $layer_adjustment
+set route_layer_adjustment(nsu_top) {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
+
+# The top's residual overflow, a few tracks a gcell where the injection buffer's entries pass the descriptor
+# SRAM at x = 550 um, was not cleared in 100 rip-up rounds (45 minutes), so the top goes on to detailed
+# routing with it after fewer rounds
+set route_congestion_iterations(nsu_partition) $congestion_iterations
+set route_congestion_iterations(nsu_top) 15
+set route_allow_congestion(nsu_partition) 0
+set route_allow_congestion(nsu_top) 1

@@ -1,0 +1,14 @@
+name,figure,value
+nsu_partition,bench_step_cycles,510
+nsu_partition,cell_area_um2,566238
+nsu_partition,core_area_um2,1.18322e+06
+nsu_partition,die_area_um2,1.20017e+06
+nsu_partition,excepted_endpoints,0
+nsu_partition,exceptions,2
+nsu_partition,hold_slack_ns,0.082939
+nsu_partition,period_ns,7.14
+nsu_partition,power_mw,27.3793
+nsu_partition,setup_slack_ns,0.073775
+nsu_partition,synth_cells,30815
+nsu_partition,timed_endpoints,21088
+nsu_partition,wire_length_um,2.00645e+06

@@ -62,17 +62,17 @@ First review
      - The 32 x 24 product in one stage left 0.32 ns at the slow corner, less than the operand delivery.
      - serious
      - Operand registers at the multiplier, and the multiply split at the carry-save outputs.
-     - placed timing of the partition at the slow corner
+     - placed and routed timing of the product path, below
    * - R10
      - SRAM input hold of 0.3 to 1.0 ns at the slow corner failed on about 630 pins when the SRAM clock came from the register tree.
      - serious
      - Each SRAM clock pin gets its own early branch, which also gives the read path that time.
-     - clock-tree runs with SRAM pin hold reported at both corners before repair
+     - SRAM pin hold at both corners before repair, below
    * - R11
      - Counting top cells at 16 um2 left 6.4 um2 for each cell beside the 3,150 flops.
      - moderate
      - Top area estimated with flops at their scan size, spine and die derived again after the first synthesis.
-     - top floorplan from the first synthesis
+     - placed utilisation of the spine, below
    * - R12
      - The cycle budget left out normalisation, multiplier stages and the drain, so its margin was 28 cycles, not 44.
      - moderate
@@ -80,6 +80,34 @@ First review
      - ``workload`` (``FIGURE step_cycles``)
 
 Not found faulty: the partition outline and SRAM fit at 1.5:1, the pin count on the free pin edge, the register port in the 40 um channel, the top port budgets, the SRAM read path, the IR-drop shares, the scan bypass and chain rules, the first access after each reset, and the ECO's low-density strip.
+
+Runs for R9 to R11
+------------------
+
+Each figure is at the slow corner (1.08 V, 125 C) unless a corner is named, from the layouts of commit 228f5d5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - #
+     - Measured
+     - Figure
+     - Run
+   * - R9
+     - Worst setup slack into the carry-save stage (``partial_sum_q``, ``partial_carry_q``) and the product register (``product_q``) of the lane MACs, placed with ideal clocks and routed with extracted parasitics.
+     - placed -0.317, -0.105 and +1.672 ns; routed +0.074, +0.086 and +1.554 ns
+     - ``scripts/report_product_path.tcl`` on ``place.odb`` and ``final.odb`` of the partition
+   * - R10
+     - Worst hold slack at the SRAM data, address and control pins after the clock tree and its early SRAM branches, before hold repair, slow and fast corners.
+     - partition lane 0 +0.180 and 0.000 ns; lane 1 -0.070 and -0.020 ns (7 and 6 pins); top column SRAM -0.290 and -0.130 ns (58 and 59 pins); top descriptor SRAM -0.160 and -0.030 ns (31 and 21 pins). Hold repair closed all of them.
+     - ``cts_sram_hold.rpt`` of ``make cts-partition`` and ``make cts-top``
+   * - R11
+     - Placed utilisation of the spine: cells at their placed size and both SRAMs over the spine's area.
+     - 63.1% of a 340 um spine, against at most 70%
+     - ``make check-floorplan-top`` on the placed top
+
+R9 and R11 hold. R10 holds for lane 0 and is missed by up to 0.07 ns on lane 1 and by up to 0.29 ns on the top's SRAMs, where the lead of 0.60 to 0.70 ns at the slow corner falls to 0.24 to 0.29 ns at the fast corner; hold repair buffers those pins.
 
 Second reading
 --------------

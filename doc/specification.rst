@@ -406,14 +406,20 @@ The plan estimated 17,000 cells for the partition and 14,000 for the top.
 The first synthesis gave 30,816 partition cells (2,300 of them buffers from ABC, 3,431 flops) and 21,121 top cells (3,267 flops, 63 clock gates).
 These synthesised counts replace the plan's estimates as the planned sizes.
 The multiplier of each MAC alone is about 9,900 cells, and the correction of the top about 12,000.
+Pipelining the event pick and the correction then brought the top to 23,056 cells and 3,752 flops.
 
-The outlines are derived from the synthesised area with every flop at its scan size (``flow/floorplan_partition.tcl`` and ``flow/floorplan_top.tcl`` print the derivation).
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit f4550b2.
+A later RTL change needs a reason from a report, a review finding or a failing test, and is named in the design review.
+The outlines below are derived from the frozen netlists, with every flop at its scan size (``flow/floorplan_partition.tcl`` and ``flow/floorplan_top.tcl`` print the derivation).
 
 ==========================  ===========================================================================
 Level                       Outline
 ==========================  ===========================================================================
-partition                   1,339.68 x 895.86 um (1.5 : 1) at 54% starting utilisation, 446,154 um2 of cells
-top                         die 2,739.84 x 2,128.14 um, spine 2,720 x 314 um at 55%, channels 39.84 um
+partition                   1,339.68 x 895.86 um (1.5 : 1) at 54% starting utilisation, 29,018 cells and 446,161 um2 after netlist cleanup
+top                         die 2,739.36 x 2,154.60 um, spine 2,719 x 340 um at 55% (22,796 cells, 405,451 um2, and both SRAMs), channels 39.84 um
 ==========================  ===========================================================================
 
 Partition
@@ -465,7 +471,10 @@ Scan
 ~~~~
 
 Every flop is a scan flop.
-Each partition has three chains of about 1,144 flops, and the top two on ``clk`` (about 1,594 flops each) and one on ``clk_csr`` (79 flops), 15 in all.
+Each partition has three chains of about 1,144 flops, and the top two on ``clk`` and one on ``clk_csr`` (79 flops), 15 in all.
+With the pipelined pick and correction the top holds 3,673 flops on ``clk``, so its two ``clk`` chains hold 1,836 and 1,837 flops, over the limit of 1,600.
+This is open.
+The planned fix needs no new port: the top stitches about 110 of its own ``clk`` flops in front of each of the twelve partition chains, which then hold about 1,250.
 No chain crosses a clock domain or ends on a synchroniser's first stage.
 ``scan_mode`` holds both reset synchronisers released, and ``scan_en`` opens every clock gate.
 

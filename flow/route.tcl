@@ -42,6 +42,18 @@ if {$design eq "nsu_partition"} {
     detailed_placement -max_displacement $detail_max_displacement
 }
 
+# CLOCK ROUTING RULES
+if {!$route_clock_rules($design)} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "route: non-default rules taken off $cleared clock nets"
+}
+
 # GLOBAL ROUTE
 global_route -congestion_iterations $route_congestion_iterations($design) \
     {*}[expr {$route_allow_congestion($design) ? "-allow_congestion" : ""}] -congestion_report_file $out/route_congestion.rpt \

@@ -11,3 +11,9 @@ set route_congestion_iterations(nsu_partition) $congestion_iterations
 set route_congestion_iterations(nsu_top) 15
 set route_allow_congestion(nsu_partition) 0
 set route_allow_congestion(nsu_top) 1
+
+# Global routing gives up a clock net's double-spacing rule one net at a time where it overflows, with a
+# full set of rip-up rounds for each (16 sets in 20 minutes at the top), so the top's clock nets keep
+# default spacing from the start
+set route_clock_rules(nsu_partition) 1
+set route_clock_rules(nsu_top) 0

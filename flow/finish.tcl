@@ -22,24 +22,28 @@ file delete $report
 # input ports' registers lost about 0.1 ns of hold to the port diodes' load. The routed design, extracted
 # in a session of its own, is repaired once more, setup and hold at both corners; nets that the repair
 # changes are estimated from their global routes.
-set snapshot [routed_snapshot]
-global_route -start_incremental
-estimate_parasitics -global_routing
 read_corner_parasitics routed $repair_corners
 report_corner_slack "extracted" $report
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 \
-    -max_utilization $repair_max_utilization($design)
-repair_timing -hold -hold_margin $routed_hold_margin -max_utilization $repair_max_utilization($design)
-report_corner_slack "repaired" $report
-detailed_placement -max_displacement $detail_max_displacement
-destroy_touched_wires $snapshot
-global_route -end_incremental {*}[expr {$route_allow_congestion($design) ? "-allow_congestion" : ""}]
-set route_args [list -output_drc $out/final_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1]
-detailed_route {*}$route_args
-for {set round 1} {$round <= $routing_antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas $diode_cell -iterations 1
+if {$routed_repair($design)} {
+    set snapshot [routed_snapshot]
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    read_corner_parasitics routed $repair_corners
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+    repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 \
+        -max_utilization $repair_max_utilization($design)
+    repair_timing -hold -hold_margin $routed_hold_margin -max_utilization $repair_max_utilization($design)
+    report_corner_slack "repaired" $report
+    detailed_placement -max_displacement $detail_max_displacement
+    destroy_touched_wires $snapshot
+    global_route -end_incremental {*}[expr {$route_allow_congestion($design) ? "-allow_congestion" : ""}]
+    set route_args [list -output_drc $out/final_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1]
     detailed_route {*}$route_args
+    for {set round 1} {$route_antenna_repair($design) && $round <= $routing_antenna_rounds && [check_antennas]} \
+        {incr round} {
+        repair_antennas $diode_cell -iterations 1
+        detailed_route {*}$route_args
+    }
 }
 
 # FILL

@@ -75,14 +75,16 @@ estimate_parasitics -global_routing
 report_corner_slack "repaired" $report
 
 # ANTENNAS AT GLOBAL ROUTE
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+if {$route_antenna_repair($design)} {
+    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+}
 check_placement -verbose
 write_db $out/global_route.odb
 
 # DETAILED ROUTE
 set route_args [list -output_drc $out/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1]
 detailed_route {*}$route_args
-for {set round 1} {$round <= $routing_antenna_rounds && [check_antennas]} {incr round} {
+for {set round 1} {$route_antenna_repair($design) && $round <= $routing_antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas $diode_cell -iterations 1
     detailed_route {*}$route_args
 }

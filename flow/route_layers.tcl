@@ -17,3 +17,14 @@ set route_allow_congestion(nsu_top) 1
 # default spacing from the start
 set route_clock_rules(nsu_partition) 1
 set route_clock_rules(nsu_top) 0
+
+# With the top's residual overflow, antenna repair's incremental global routing searched congested nets for
+# over 20 minutes after its first round of 63 diodes without finishing, so the top is routed without
+# antenna repair and its antenna check is left to sign-off
+set route_antenna_repair(nsu_partition) 1
+set route_antenna_repair(nsu_top) 0
+
+# The top's routed repair is left out in this pass: its setup misses by over 3 ns after global routing, more
+# than a routed repair mends, and the reroute of the cells it touches would cost most of an hour
+set routed_repair(nsu_partition) 1
+set routed_repair(nsu_top) 0

@@ -117,3 +117,21 @@ fast corners. Figures before the clock tree use ideal clocks.
      - 0
      - 566,238 um2 of cells
      - signoff_partition_second.rst
+   * - top, trials on the previous partition views
+     - clock tree and global route
+     - -3.00 to -0.38 (after the tree)
+     - not kept
+     - +0.09
+     - 2,431 to 76 (three rounds)
+     - not run
+     - spine 53% placed, 64% after the tree
+     - flow_top_backend.rst
+   * - top, signed-off partition views, 228f5d5 and 6add646
+     - detailed route, not finished
+     - -3.47 (global-route estimate, repaired)
+     - -28.44
+     - +0.14 / -0.02
+     - 69
+     - 6,918 router violations after two rounds
+     - spine 63.1% placed
+     - flow_top_backend.rst

@@ -1,0 +1,94 @@
+Top: clock tree, routing and GDS
+================================
+
+The top's stages after placement (``flow/cts.tcl``, ``route.tcl``, ``extract.tcl``, ``finish.tcl`` and
+``gds.py``) were first tried on the previous routed partition's views, in a folder of their own, while the
+partition was rebuilt. Every figure is at the slow corner with the corner's wire capacitance, 5% derates
+and 0.21 ns of setup uncertainty.
+
+Trials on the previous partition views
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placed WNS
+     - After the clock tree and repair
+     - Finding
+   * - density 0.80, SRAMs on the spine's centre line
+     - -0.64 ns (``inj_ready``)
+     - -3.00 ns
+     - An ``sg13g2_o21ai_1`` drove 105 fF with a 1.57 ns edge at placement. After the tree, legalising
+       2,583 repair and 583 hold buffers moved the correction's adder cells by up to 134 um, which doubled
+       their loads.
+   * - density 0.70, wires over 300 um buffered at placement
+     - -0.06 ns
+     - -2.58 ns
+     - Three hold buffers of 0.7 ns each sat on a setup path, which missed by 0.47 ns without them.
+       Global routing overflowed by 2,431 after three rounds (1,678 on Metal4), in the band of the
+       spine's centre line where the SRAMs lie: each 64x64 SRAM is 785 um wide and blocks Metal2 to
+       Metal4, and the wires between the spine's upper and lower halves crossed it.
+   * - SRAMs against the spine's north edge, clear of the pin groups, and a second setup repair after
+       hold repair
+     - -0.09 ns
+     - -0.38 ns (7 endpoints)
+     - Overflow after three rounds fell to 76, at the north channel's mouth beside the descriptor SRAM.
+
+The descriptor SRAM was then moved against the south edge, so that the register port comes down the
+north channel beside no SRAM.
+
+Run on the routed partition's views
+-----------------------------------
+
+``make gds-top`` at the commits named below, with the views of the signed-off partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS (slow / fast)
+     - Note
+   * - placement (228f5d5)
+     - -0.22 ns, TNS -0.87
+     - not timed
+     - spine 63.1% placed
+   * - clock tree, repaired (228f5d5)
+     - -0.52 ns (14 endpoints)
+     - +0.09 / +0.04 ns
+     - registers at 3.7 to 4.7 ns of latency, partition clock pins at 2.2 to 2.5 ns
+   * - global route, before repair (6add646)
+     - -2.47 ns (255 endpoints)
+     - -0.45 / -0.31 ns
+     - overflow 69 after 15 rounds
+   * - global route, repaired (6add646)
+     - -3.47 ns (37 endpoints)
+     - +0.14 / -0.02 ns
+     - legalisation moved every cell by 9.2 um on average and added 7% of wire length
+   * - detailed route (6add646)
+     - not timed
+     - not timed
+     - 20,021 violations after the first round (14 minutes), 6,918 after the second (13 minutes);
+       still converging when this pass ended, so no routed database, GDS or sign-off run
+
+Global routing
+--------------
+
+With the partition's layer adjustments the top overflowed by 1,470 after three rounds, mostly on Metal3 and
+Metal5 at x = 550 to 650 um, where the injection buffer's entries pass the descriptor SRAM. With lower
+adjustments (Metal2 0.5, Metal3 0.35, Metal4 and Metal5 0.1, TopMetal1 0) it was 94, but 100 rip-up
+rounds did not clear it. The router also gave up the clock nets' double-spacing rules one net at a time,
+with a full set of rounds for each (16 sets in 20 minutes), so the top's 179 clock nets are routed with
+default spacing, and detailed routing starts after 15 rounds with the overflow left (69).
+Antenna repair then searched congested nets in its incremental global routing for over 20 minutes after
+its first 63 diodes, so the top is routed without antenna repair.
+
+Left open
+---------
+
+* The top's setup: the repair and hold buffers find too little room, and each legalisation moves cells
+  far enough to undo the repair. The top's clock tree spreads its registers over 1 ns, which creates the
+  hold misses that most of those buffers mend.
+* The residual global-route overflow and the missing antenna repair at the top.
+* The top's ``clk`` scan chains hold 1,836 and 1,837 flops, over 1,600 (signoff/pending, top-scan-chains).

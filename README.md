@@ -7,27 +7,38 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 
 ![partition layout](runs/nsu_partition_layout.png)
 
-**Status: not signed off.** The partition runs to GDS, and its first sign-off run passes 26 of 29 checks (DRC and LVS clean); setup at the slow corner, two scan-out port buffers and the run record are open. The top runs through placement only, and the ECO is not started. Open items are listed in signoff/pending and runs/runs.rst.
+**Status: not signed off.** The partition is signed off: `SIGNOFF PASS nsu_partition` on the layout of commit 228f5d5 (runs/signoff_partition_second.rst). The top runs through its clock tree and global routing on the signed-off partition's views, and its detailed routing was still converging when this pass ended (20,021 router violations after the first round, 6,918 after the second), so the top has no GDS and no sign-off run yet. Its setup misses by 3.47 ns after repair at global routing, and its clk scan chains are over length (signoff/pending, runs/flow_top_backend.rst). The RTL is frozen at commit f4550b2 (specification, section RTL freeze). The ECO is not started.
 
 ## Targets
 
-The partition's layout and sign-off figures were measured at commit a9ba818, and every other figure at commit 635a9ad (the partition's RTL is the same in both).
+Each figure names the command that made it and the commit of the flow and RTL that it ran on.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Step with two events | at most 544 cycles | 510 cycles | testbench `+test=workload`, `signoff run signoff/nsu_top.toml --only bench` |
-| Step with two events at LANES = 1 | 160 + 768 = 928 cycles | 908 cycles | `scripts/check_lanes1.sh` |
-| Main clock, placed, slow corner | WNS no worse than -0.36 ns before the clock tree | partition -0.09 ns, top -0.04 ns | `make place-partition`, `make place-top` (runs/flow_top_placement_density.rst) |
-| Main clock, routed partition, slow corner | setup and hold met with extracted parasitics | setup -0.577 ns (missed), hold +0.056 ns | `make signoff-partition` (runs/signoff_partition_first.rst) |
-| SRAM input hold before repair (review R10) | met at both corners | worst +0.000 ns fast, +0.080 ns slow | `make cts-partition` (runs/flow_partition_clock_tree.rst) |
-| Partition DRC and LVS | clean | 0 markers, LVS pass | `make signoff-partition` |
-| Partition static IR drop | at most 1.5% | 0.04% (fed at the TopMetal1 pins) | `make signoff-partition` |
-| Partition power at the workload | | 27.6 mW | `make signoff-partition` |
-| Mutants caught (partition) | 85% of 30, 70% of 20 control | 100%, 85% | `signoff run signoff/nsu_partition.toml --only mutants,coverage` |
-| Mutants caught (top) | 85% of 30, 70% of 20 control | 93.3%, 95% | `signoff run signoff/nsu_top.toml --only mutants,coverage` |
-| Line and branch coverage | 90% | partition 98.96% / 98.45%, top 99.26% / 98.18% | as above |
-| Partition cells (first synthesis) | planned 17,000 | 30,816 (2,300 of them ABC buffers) | `make synth-partition` |
-| Top cells (first synthesis, own logic) | planned 14,000 | 21,121 | `make synth-top` |
+| Step with two events | at most 544 cycles | 510 cycles | testbench `+test=workload`, `signoff run signoff/nsu_top.toml --only bench` (635a9ad; RTL unchanged since f4550b2) |
+| Step with two events at LANES = 1 | 160 + 768 = 928 cycles | 908 cycles | `scripts/check_lanes1.sh` (635a9ad) |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | `make signoff-partition` (228f5d5) |
+| Partition setup and hold, extracted, slow and fast corners | met | setup +0.074 ns, hold +0.083 ns | `make signoff-partition` (228f5d5) |
+| Main clock, placed, slow corner | WNS no worse than -0.36 ns before the clock tree | partition -0.32 ns (228f5d5), top -0.22 ns (228f5d5) | `make place-partition`, `make place-top` |
+| Product path (review R9), slow corner | met when routed | placed -0.317 ns, routed +0.074 ns | `scripts/report_product_path.tcl` (228f5d5) |
+| SRAM input hold before repair (review R10) | met at both corners | partition -0.070 ns slow (lane 1, 7 pins), top -0.290 ns slow (58 pins); all closed by repair | `make cts-partition`, `make cts-top` (228f5d5) |
+| Spine utilisation, placed (review R11) | at most 70% | 63.1% | `make check-floorplan-top` (228f5d5) |
+| Partition outline | 1.5 : 1 at 54% | 1,339.68 x 895.86 um | `make floorplan-partition` (228f5d5) |
+| Top channels | at most 40 um | 39.84 um | `make check-floorplan-top` (228f5d5) |
+| Scan chains | under 1,600 flops | partition 1,143 to 1,144; top clk 1,836 and 1,837 (missed), clk_csr 79 | `make check-floorplan-partition`, `make check-floorplan-top` (228f5d5) |
+| Scan shift through every chain | each chain passes | partition 3 of 3; top not run (no routed netlist) | `make check-scan-partition`, `make check-scan-top` |
+| Partition DRC and LVS | clean | 0 markers, LVS pass | `make signoff-partition` (228f5d5) |
+| Partition static IR drop | at most 1.5% | 0.04% (fed at the TopMetal1 pins) | `make signoff-partition` (228f5d5) |
+| Partition power at the workload | | 27.4 mW | `make signoff-partition` (228f5d5) |
+| No control output unknown after reset (Icarus) | every check | 25 of 25 | `make check-reset-x` (225c9dd) |
+| Top setup, slow corner | met | -0.52 ns after the clock tree, -3.47 ns after repair at global routing (missed) | `make cts-top` (228f5d5), `make route-top` (6add646) |
+| Top global routing | no overflow | 69 after 15 rip-up rounds (missed) | `make route-top` (6add646) |
+| Flat timing, budgets in four contexts, clock targets | met | not run (no routed top) | `make check-flat-timing`, `make check-budgets`, `make check-clocks` |
+| Mutants caught (partition) | 85% of 30, 70% of 20 control | 100%, 85% | `make signoff-partition` (228f5d5) |
+| Mutants caught (top) | 85% of 30, 70% of 20 control | 93.3%, 95% | `signoff run signoff/nsu_top.toml --only mutants,coverage` (635a9ad) |
+| Line and branch coverage | 90% | partition 98.96% / 98.45%, top 99.26% / 98.18% | `make ci` (635a9ad) |
+| Partition cells | planned 30,816 (first synthesis; the requirements' 17,000 is an estimate) | 30,815 | `make synth-partition` (228f5d5) |
+| Top cells (own logic) | planned 21,121 (first synthesis) | 23,056 after pipelining the pick and correction | `make synth-top` (228f5d5) |
 
 ## Using it
 
@@ -41,7 +52,13 @@ The test command is `make -j 4 ci`, which CI runs through `.ci/run`.
 | `make -j 4 ci` | model tests, sign-off of the testbench, mutants and coverage at both levels, the partition flow through placement with its floorplan check, early sign-off of both levels, and the own checks (about 12 minutes) |
 | `make vectors` | regenerates tests/cases from the bit-exact model |
 | `make place-partition`, `make place-top` | the flow through placement |
-| `make signoff` | every level from a clean checkout to GDS and the sign-off runs (hours; outside CI) |
+| `make final-partition`, `make gds-top` | the flow to the routed database and GDS |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's own checks of the final layouts; fails if any part fails (hours; outside CI) |
+| `make signoff-partition RECORD=1` | the partition's sign-off run, writing its figures to runs/signoff.csv |
+| `make check-scan-top`, `make check-flat-timing`, `make check-budgets`, `make check-clocks` | own checks of the final layouts; `FAULT=NAME` plants the fault that each must catch |
+| `make pictures` | the layout pictures in runs/ |
+
+The sign-off command does not trace scan chains, time the two levels flat, compare the levels' budgets or judge skew away from port registers, so the project's own scripts do: `scripts/check_scan.sh`, `scripts/check_flat_timing.sh`, `scripts/check_budgets.sh` and `scripts/check_clocks.sh` (targets in signoff/nsu_top.clocks.toml and signoff/nsu_partition.clocks.toml, from the specification's Clocks section).
 
 ## Layout of the repository
 

@@ -57,7 +57,7 @@ Run on the routed partition's views
    * - clock tree, repaired (228f5d5)
      - -0.52 ns (14 endpoints)
      - +0.09 / +0.04 ns
-     - registers at 3.7 to 4.7 ns of latency, partition clock pins at 2.2 to 2.5 ns
+     - on the last trial tree, registers at 3.7 to 4.7 ns of latency and partition clock pins at 2.2 to 2.5 ns
    * - global route, before repair (6add646)
      - -2.47 ns (255 endpoints)
      - -0.45 / -0.31 ns

@@ -69,7 +69,7 @@ Run on the routed partition's views
    * - detailed route (6add646)
      - not timed
      - not timed
-     - 20,021 violations after the first round (14 minutes), 6,918 after the second (13 minutes);
+     - 20,021 violations after the first round (14 minutes), 6,918, 820 and 604 after the next three;
        still converging when this pass ended, so no routed database, GDS or sign-off run
 
 Global routing

@@ -132,6 +132,6 @@ fast corners. Figures before the clock tree use ideal clocks.
      - -28.44
      - +0.14 / -0.02
      - 69
-     - 6,918 router violations after two rounds
+     - 604 router violations after four rounds
      - spine 63.1% placed
      - flow_top_backend.rst

@@ -7,7 +7,7 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 
 ![partition layout](runs/nsu_partition_layout.png)
 
-**Status: not signed off.** The partition is signed off: `SIGNOFF PASS nsu_partition` on the layout of commit 228f5d5 (runs/signoff_partition_second.rst). The top runs through its clock tree and global routing on the signed-off partition's views, and its detailed routing was still converging when this pass ended (20,021 router violations after the first round, 6,918 after the second), so the top has no GDS and no sign-off run yet. Its setup misses by 3.47 ns after repair at global routing, and its clk scan chains are over length (signoff/pending, runs/flow_top_backend.rst). The RTL is frozen at commit f4550b2 (specification, section RTL freeze). The ECO is not started.
+**Status: not signed off.** The partition is signed off: `SIGNOFF PASS nsu_partition` on the layout of commit 228f5d5 (runs/signoff_partition_second.rst). The top runs through its clock tree and global routing on the signed-off partition's views, and its detailed routing was still converging when this pass ended (20,021 router violations after the first round, 604 after the fourth), so the top has no GDS and no sign-off run yet. Its setup misses by 3.47 ns after repair at global routing, and its clk scan chains are over length (signoff/pending, runs/flow_top_backend.rst). The RTL is frozen at commit f4550b2 (specification, section RTL freeze). The ECO is not started.
 
 ## Targets
 

@@ -71,7 +71,7 @@ endef
 TOP_VIEWS ?= $(PARTITION)/views
 
 define openroad
-	DESIGN=$(1) OUT=$(@D) THREADS=$(THREADS) PARTITION_VIEWS=$(TOP_VIEWS) \
+	DESIGN=$(1) OUT=$(@D) THREADS=$(THREADS) PARTITION_VIEWS=$(TOP_VIEWS) PARTITION_SCAN_REPORT=$(PARTITION)/scan_chains.rpt \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(@D)/$(2).log flow/$(2).tcl
 endef
 
@@ -193,10 +193,12 @@ $(TOP)/pdn.odb: $(TOP)/pdn.sha
 	$(call openroad,nsu_top,pdn_top)
 
 $(TOP)/global_place.sha: $(TOP)/pdn.odb FORCE
-	$(call stamp,$< $(TOP_VIEWS)/nsu_partition_slow.lib flow/global_place.tcl flow/scan_chains.tcl \
-		$(FLOW_COMMON) constraints/nsu_top.func.sdc)
+	$(call stamp,$< $(TOP_VIEWS)/nsu_partition_slow.lib $(PARTITION)/scan_chains.rpt flow/global_place.tcl flow/scan_chains.tcl \
+		flow/scan_prefixes.tcl $(FLOW_COMMON) constraints/nsu_top.func.sdc)
+# The top's registers are then shared out between its own chains and the partition chains
 $(TOP)/global_place.odb: $(TOP)/global_place.sha
 	$(call openroad,nsu_top,global_place)
+	$(call openroad,nsu_top,scan_prefixes) || (rm -f $@; exit 1)
 
 $(TOP)/place.sha: $(TOP)/global_place.odb FORCE
 	$(call stamp,$< $(TOP_VIEWS)/nsu_partition_slow.lib flow/place.tcl flow/fanout_trees.tcl $(FLOW_COMMON) \

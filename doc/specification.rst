@@ -472,9 +472,9 @@ Scan
 
 Every flop is a scan flop.
 Each partition has three chains of about 1,144 flops, and the top two on ``clk`` and one on ``clk_csr`` (79 flops), 15 in all.
-With the pipelined pick and correction the top holds 3,673 flops on ``clk``, so its two ``clk`` chains hold 1,836 and 1,837 flops, over the limit of 1,600.
-This is open.
-The planned fix needs no new port: the top stitches about 110 of its own ``clk`` flops in front of each of the twelve partition chains, which then hold about 1,250.
+The top holds 3,673 flops on ``clk``, more than its two ``clk`` chains may take, so its flops are shared out with no new port.
+About 100 of them, the ones nearest to each partition scan input, are stitched ahead of each of the twelve partition chains, and the top's own ``clk`` chains take the rest.
+Every ``clk`` chain then holds about 1,243 flops.
 No chain crosses a clock domain or ends on a synchroniser's first stage.
 ``scan_mode`` holds both reset synchronisers released, and ``scan_en`` opens every clock gate.
 

@@ -185,6 +185,45 @@ proc next_in_chain {net} {
     return $found
 }
 
+# The clock port that reaches a partition's clock pin, through clock gates and buffers
+proc pin_clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set input [[$driver getInst] findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [[$driver getInst] findITerm A]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return "none"
+}
+
+# A chain through a partition counts the registers inside it, from the partition's chain report
+set partition_chain_lengths {}
+if {$design eq "nsu_top"} {
+    set partition_report [expr {[info exists ::env(PARTITION_SCAN_REPORT)] ? $::env(PARTITION_SCAN_REPORT) : "build/nsu_partition/scan_chains.rpt"}]
+    if {![file exists $partition_report]} {
+        miss "scan: the partition's chain report $partition_report does not exist"
+    } else {
+        set channel [open $partition_report]
+        foreach line [split [read $channel] "\n"] {
+            if {[string trim $line] eq ""} continue
+            if {[regexp {^(scan_in\[\d+\])\s+scan_out\[\d+\]\s+(\S+)\s+(\d+)\s} $line -> pin clock length]} {
+                dict set partition_chain_lengths $pin [list $clock $length]
+            } else {
+                miss "scan: $partition_report: line does not parse: $line"
+            }
+        }
+        close $channel
+    }
+}
+
 set chains {}
 set partition_chains 0
 set scan_total 0
@@ -202,6 +241,7 @@ foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b g
     set clocks {}
     set last ""
     set through_partition 0
+    set inner_registers 0
     set end ""
     for {set step 0} {$net ne "NULL" && $step < 100000} {incr step} {
         set next [next_in_chain $net]
@@ -215,6 +255,14 @@ foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b g
             break
         } elseif {$kind eq "partition"} {
             set through_partition 1
+            set inner_pin [string map {scan_out scan_in} $pin]
+            if {![dict exists $partition_chain_lengths $inner_pin]} {
+                miss "scan: [$object getName]/$inner_pin is not in the partition's chain report"
+            } else {
+                lassign [dict get $partition_chain_lengths $inner_pin] inner_clock inner_length
+                incr inner_registers $inner_length
+                dict set clocks [pin_clock_port [$object findITerm $inner_clock]] 1
+            }
             set net [[$object findITerm $pin] getNet]
         } else {
             incr length
@@ -225,20 +273,22 @@ foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b g
     }
     if {$end eq ""} continue
     incr covered $length
-    if {$through_partition} {
-        incr partition_chains
-        pass "scan: $name reaches $end through a partition"
-        continue
-    }
     set clock [dict keys $clocks]
-    dict lappend chains $clock $length
     if {[llength $clock] != 1} {
         miss "scan: chain $name .. $end crosses clocks $clock"
     }
-    if {$length >= $target(max_chain_length)} {
-        miss "scan: chain $name .. $end has $length registers, the target is under $target(max_chain_length)"
+    set chain_length [expr {$length + $inner_registers}]
+    if {$through_partition} {
+        incr partition_chains
+        set text "scan: chain $name .. $end through a partition on $clock, $length top and $inner_registers partition registers"
     } else {
-        pass "scan: chain $name .. $end on $clock, $length registers"
+        dict lappend chains $clock $length
+        set text "scan: chain $name .. $end on $clock, $length registers"
+    }
+    if {$chain_length >= $target(max_chain_length)} {
+        miss "$text, the target is under $target(max_chain_length)"
+    } else {
+        pass $text
     }
     if {$last ne "" && [string match *stage1_q* [$last getName]]} {
         miss "scan: chain $name ends on the synchronizer first stage [$last getName]"

@@ -135,3 +135,12 @@ fast corners. Figures before the clock tree use ideal clocks.
      - 604 router violations after four rounds
      - spine 63.1% placed
      - flow_top_backend.rst
+   * - top, flops shared out ahead of the partition chains, 061a409
+     - placement
+     - not kept
+     - not kept
+     - not timed
+     - not run
+     - not run
+     - spine 63.7% placed
+     - flow_top_scan_chains.rst

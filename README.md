@@ -25,7 +25,7 @@ Each figure names the command that made it and the commit of the flow and RTL th
 | Spine utilisation, placed (review R11) | at most 70% | 63.1% | `make check-floorplan-top` (228f5d5) |
 | Partition outline | 1.5 : 1 at 54% | 1,339.68 x 895.86 um | `make floorplan-partition` (228f5d5) |
 | Top channels | at most 40 um | 39.84 um | `make check-floorplan-top` (228f5d5) |
-| Scan chains | under 1,600 flops | partition 1,143 to 1,144; top clk 1,836 and 1,837 (missed), clk_csr 79 | `make check-floorplan-partition`, `make check-floorplan-top` (228f5d5) |
+| Scan chains | under 1,600 flops | partition 1,143 to 1,144; top clk 1,240 to 1,243 with the partition chains, clk_csr 79 | `make check-floorplan-partition` (228f5d5), `make check-floorplan-top` (061a409, runs/flow_top_scan_chains.rst) |
 | Scan shift through every chain | each chain passes | partition 3 of 3; top not run (no routed netlist) | `make check-scan-partition`, `make check-scan-top` |
 | Partition DRC and LVS | clean | 0 markers, LVS pass | `make signoff-partition` (228f5d5) |
 | Partition static IR drop | at most 1.5% | 0.04% (fed at the TopMetal1 pins) | `make signoff-partition` (228f5d5) |

@@ -62,7 +62,14 @@ estimate_parasitics -global_routing
 report_corner_slack "global" $report
 
 # REPAIR AT GLOBAL ROUTE
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+# Wires are buffered by length at placement and after the tree. At global routing the top's detours around
+# its crowded west end read as 505 long wires, and legalising their 841 buffers moved every cell by 9 um
+# on average, so the top repairs only slew and capacitance here.
+if {$route_wire_length_repair($design)} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+} else {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization($design) \
     -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization($design) \

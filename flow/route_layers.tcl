@@ -28,3 +28,7 @@ set route_antenna_repair(nsu_top) 0
 # than a routed repair mends, and the reroute of the cells it touches would cost most of an hour
 set routed_repair(nsu_partition) 1
 set routed_repair(nsu_top) 0
+
+# Wire-length repair at global routing
+set route_wire_length_repair(nsu_partition) 1
+set route_wire_length_repair(nsu_top) 0

@@ -84,6 +84,89 @@ default spacing, and detailed routing starts after 15 rounds with the overflow l
 Antenna repair then searched congested nets in its incremental global routing for over 20 minutes after
 its first 63 diodes, so the top is routed without antenna repair.
 
+Detailed routing resumed
+------------------------
+
+The route stage of commit 6add646 was stopped in its fifth round of detailed routing. Its saved
+global-route database was routed again in a session of its own, with the stage's own ``detailed_route``
+arguments and 8 threads, to see whether the router converges. It repeated the first rounds exactly and
+went on slowly, about 10 minutes a round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Router violations
+     - 20,021
+     - 6,918
+     - 6,320
+     - 1,737
+     - 604
+     - 490
+     - 455
+     - 434 at 90%
+
+It was stopped there, since at that rate the 64 rounds of the stage would not end within the pass. The
+violations left lie where global routing overflows, so the overflow must go before detailed routing.
+
+Global routing on the shared-out scan chains
+--------------------------------------------
+
+The top was built again from global placement with its flops shared out ahead of the partition chains
+(commit 061a409, runs/flow_top_scan_chains.rst). The repair at global routing left out the wire-length
+rule: the first pass had found 505 long wires there, all detours around the crowded west end, and
+legalising their 841 buffers moved every cell by 9.2 um on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First pass (228f5d5, 6add646)
+     - Shared-out chains (061a409, 27e2e41)
+   * - clock tree, repaired, setup
+     - -0.52 ns (14 endpoints)
+     - -0.62 ns (10 endpoints)
+   * - clock tree, repaired, hold slow / fast
+     - +0.09 / +0.04 ns
+     - +0.12 / +0.05 ns
+   * - global route overflow after 15 rounds
+     - 69
+     - 141
+   * - global route, before repair, setup
+     - -2.47 ns (255 endpoints)
+     - -1.32 ns (178 endpoints)
+   * - global route, before repair, hold slow / fast
+     - -0.45 / -0.31 ns
+     - -0.05 / -0.04 ns
+   * - global route, repaired, setup
+     - -3.47 ns (37 endpoints)
+     - -2.06 ns (24 endpoints)
+   * - average / largest legalisation displacement
+     - 9.2 / 831 um
+     - 0.6 / 102 um
+
+The worst path in both is the correction's shift count (``u_correction/entry_q`` to ``entry_shift_q``),
+about 30 cells deep. In the first pass its cells drove up to 67 fF of wire after legalisation. A further round of setup repair after
+legalisation was tried in the same run: it changed nothing, and its incremental global routing then stopped
+with ``[ERROR GRT-0232] Routing congestion too high``, so it is not in the flow, and this run has no
+routed database. The overflow rose with the new placement, before any repair.
+
+The cell density of the placement after the tree shows the cause of the overflow and of the displacement.
+Global placement spreads the spine's cells evenly (the placer raised the target from 0.70 to 0.71 for
+the free area), and the tree, the buffers for long wires (3,506) and for fanout, and the hold buffers
+then add 34% of cell area (407,000 to 546,000 um2). Bins of 50 x 50 um beside the descriptor SRAM's west
+end and in the correction reach 95 to 111% of their area (cells counted in the bin of their origin), and
+the injection buffer's entries cross there. These figures come from the clock-tree database of the first
+pass.
+
 Left open
 ---------
 
@@ -91,4 +174,7 @@ Left open
   far enough to undo the repair. The top's clock tree spreads its registers over 1 ns, which creates the
   hold misses that most of those buffers mend.
 * The residual global-route overflow and the missing antenna repair at the top.
-* The top's ``clk`` scan chains hold 1,836 and 1,837 flops, over 1,600 (signoff/pending, top-scan-chains).
+* The spine is too full for the buffers that the tree and repair add. It needs room for them in the
+  floorplan (the spine's height is set from the synthesised area alone) or fewer of them, and the
+  correction's shift count needs a shallower circuit or a pipeline stage.
+* Detailed routing should start only without overflow.

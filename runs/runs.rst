@@ -144,3 +144,21 @@ fast corners. Figures before the clock tree use ideal clocks.
      - not run
      - spine 63.7% placed
      - flow_top_scan_chains.rst
+   * - top, first pass, detailed routing resumed from the saved global route
+     - detailed route, stopped in round 7
+     - not timed
+     - not timed
+     - not timed
+     - 69
+     - 434 router violations
+     - spine 63.1% placed
+     - flow_top_backend.rst
+   * - top, shared-out chains, no wire-length repair at global route, 061a409 and 27e2e41
+     - global route, stopped by GRT-0232 in an extra setup round
+     - -2.06 (global-route estimate, repaired)
+     - -11.85
+     - +0.16 / +0.03
+     - 141
+     - not run
+     - spine 63.7% placed
+     - flow_top_backend.rst

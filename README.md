@@ -7,7 +7,7 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 
 ![partition layout](runs/nsu_partition_layout.png)
 
-**Status: not signed off.** The partition is signed off: `SIGNOFF PASS nsu_partition` on the layout of commit 228f5d5 (runs/signoff_partition_second.rst). The top runs through its clock tree and global routing on the signed-off partition's views, and its detailed routing was still converging when this pass ended (20,021 router violations after the first round, 604 after the fourth), so the top has no GDS and no sign-off run yet. Its setup misses by 3.47 ns after repair at global routing, and its clk scan chains are over length (signoff/pending, runs/flow_top_backend.rst). The RTL is frozen at commit f4550b2 (specification, section RTL freeze). The ECO is not started.
+**Status: not signed off.** The partition is signed off: `SIGNOFF PASS nsu_partition` on the layout of commit 228f5d5 (runs/signoff_partition_second.rst). The top runs through its clock tree and global routing on the signed-off partition's views, but its global routing overflows (141 at commit 27e2e41) and its detailed routing did not converge (434 router violations in the eighth round of the first pass), so the top has no GDS and no sign-off run yet. Its setup misses by 2.06 ns after repair at global routing (signoff/pending, runs/flow_top_backend.rst). Its scan chains are now all under 1,600 flops. The RTL is frozen at commit f4550b2 (specification, section RTL freeze). The ECO is not started.
 
 ## Targets
 
@@ -22,17 +22,17 @@ Each figure names the command that made it and the commit of the flow and RTL th
 | Main clock, placed, slow corner | WNS no worse than -0.36 ns before the clock tree | partition -0.32 ns (228f5d5), top -0.22 ns (228f5d5) | `make place-partition`, `make place-top` |
 | Product path (review R9), slow corner | met when routed | placed -0.317 ns, routed +0.074 ns | `scripts/report_product_path.tcl` (228f5d5) |
 | SRAM input hold before repair (review R10) | met at both corners | partition -0.070 ns slow (lane 1, 7 pins), top -0.290 ns slow (58 pins); all closed by repair | `make cts-partition`, `make cts-top` (228f5d5) |
-| Spine utilisation, placed (review R11) | at most 70% | 63.1% | `make check-floorplan-top` (228f5d5) |
+| Spine utilisation, placed (review R11) | at most 70% | 63.7% | `make check-floorplan-top` (061a409) |
 | Partition outline | 1.5 : 1 at 54% | 1,339.68 x 895.86 um | `make floorplan-partition` (228f5d5) |
 | Top channels | at most 40 um | 39.84 um | `make check-floorplan-top` (228f5d5) |
 | Scan chains | under 1,600 flops | partition 1,143 to 1,144; top clk 1,240 to 1,243 with the partition chains, clk_csr 79 | `make check-floorplan-partition` (228f5d5), `make check-floorplan-top` (061a409, runs/flow_top_scan_chains.rst) |
-| Scan shift through every chain | each chain passes | partition 3 of 3; top not run (no routed netlist) | `make check-scan-partition`, `make check-scan-top` |
+| Scan shift through every chain | each chain passes | partition 3 of 3 (228f5d5 layout, scripts of 27e2e41); top 15 of 15 on its global placement, not run on a routed netlist (none yet) | `make check-scan-partition`, `scripts/check_scan.sh --level top --netlist global_place.odb` (061a409) |
 | Partition DRC and LVS | clean | 0 markers, LVS pass | `make signoff-partition` (228f5d5) |
 | Partition static IR drop | at most 1.5% | 0.04% (fed at the TopMetal1 pins) | `make signoff-partition` (228f5d5) |
 | Partition power at the workload | | 27.4 mW | `make signoff-partition` (228f5d5) |
 | No control output unknown after reset (Icarus) | every check | 25 of 25 | `make check-reset-x` (225c9dd) |
-| Top setup, slow corner | met | -0.52 ns after the clock tree, -3.47 ns after repair at global routing (missed) | `make cts-top` (228f5d5), `make route-top` (6add646) |
-| Top global routing | no overflow | 69 after 15 rip-up rounds (missed) | `make route-top` (6add646) |
+| Top setup, slow corner | met | -0.62 ns after the clock tree, -2.06 ns after repair at global routing (missed) | `make cts-top` (061a409), `make route-top` (27e2e41) |
+| Top global routing | no overflow | 141 after 15 rip-up rounds (missed) | `make route-top` (27e2e41) |
 | Flat timing, budgets in four contexts, clock targets | met | not run (no routed top) | `make check-flat-timing`, `make check-budgets`, `make check-clocks` |
 | Mutants caught (partition) | 85% of 30, 70% of 20 control | 100%, 85% | `make signoff-partition` (228f5d5) |
 | Mutants caught (top) | 85% of 30, 70% of 20 control | 93.3%, 95% | `signoff run signoff/nsu_top.toml --only mutants,coverage` (635a9ad) |

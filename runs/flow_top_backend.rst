@@ -167,6 +167,40 @@ end and in the correction reach 95 to 111% of their area (cells counted in the b
 the injection buffer's entries cross there. These figures come from the clock-tree database of the first
 pass.
 
+Trial with a taller spine
+-------------------------
+
+To test that cause, one trial sized the spine for the cells after the tree and repair: in
+``flow/floorplan_top.tcl`` the synthesised cell area was raised by 34% before the spine utilisation was
+applied, which gives a spine 431 um high in place of 340 (the die grows by 91 um). This change is not in the
+flow. The trial ran ``make cts-top`` on 89ae783 with that one line changed, at 6 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Spine 340 um (061a409)
+     - Spine 431 um (trial)
+   * - placement, setup
+     - -0.22 ns (228f5d5)
+     - -0.08 ns, TNS -0.76
+   * - spine placed
+     - 63.7%
+     - 50.3%
+   * - clock tree, before repair, setup / hold slow / hold fast
+     - -1.66 / -0.64 / -0.39 ns
+     - -1.49 / -0.41 / -0.31 ns
+   * - clock tree, repaired, setup
+     - -0.62 ns (10 endpoints)
+     - -0.24 ns (7 endpoints)
+   * - 50 um bins over 80% after the tree
+     - not counted
+     - 64, the fullest at 102%
+
+The placer's density target (0.70) stays as it was, so it still packs the units at that density and leaves
+the extra rows mostly empty, and the fullest bins are as full as before. A taller spine needs a lower
+target too. The trial stopped at the tree, so its global routing is not known.
+
 Left open
 ---------
 

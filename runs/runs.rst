@@ -162,3 +162,12 @@ fast corners. Figures before the clock tree use ideal clocks.
      - not run
      - spine 63.7% placed
      - flow_top_backend.rst
+   * - top trial, spine 431 um high (not in the flow), on 89ae783
+     - clock tree
+     - -0.24 (after the tree, repaired)
+     - -0.79
+     - +0.16 / +0.05
+     - not run
+     - not run
+     - spine 50.3% placed
+     - flow_top_backend.rst

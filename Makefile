@@ -10,6 +10,8 @@ TOP := $(BUILD)/nsu_top
 PARTITION_RTL ?= $(shell jq -r '.files | join(" ")' designs/nsu_partition.json)
 TOP_RTL ?= $(shell jq -r '.files | join(" ")' designs/nsu_top.json)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
+# The top's stages also read the settings that only the top reads
+TOP_FLOW_COMMON := $(FLOW_COMMON) flow/settings_top.tcl
 
 .PHONY: signoff ci ci-model ci-bench-partition ci-bench-top ci-early-partition ci-early-top ci-lanes1 ci-reset-x \
 	vectors check-lanes1 check-reset-x flow flow-partition flow-top synth-partition floorplan-partition scan-partition pdn-partition \
@@ -177,31 +179,31 @@ $(TOP)/synth.v: $(TOP)/synth.sha
 		$(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
 
 $(TOP)/floorplan.sha: $(TOP)/synth.v $(TOP_VIEWS)/nsu_partition.lef FORCE
-	$(call stamp,$< $(TOP_VIEWS)/nsu_partition.lef flow/floorplan_top.tcl flow/check_macros.tcl $(FLOW_COMMON) \
+	$(call stamp,$< $(TOP_VIEWS)/nsu_partition.lef flow/floorplan_top.tcl flow/check_macros.tcl $(TOP_FLOW_COMMON) \
 		constraints/nsu_top.func.sdc)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sha
 	$(call openroad,nsu_top,floorplan_top)
 
 $(TOP)/scan.sha: $(TOP)/floorplan.odb FORCE
-	$(call stamp,$< flow/scan.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/scan.tcl $(TOP_FLOW_COMMON))
 $(TOP)/scan.odb: $(TOP)/scan.sha
 	$(call openroad,nsu_top,scan)
 
 $(TOP)/pdn.sha: $(TOP)/scan.odb FORCE
-	$(call stamp,$< flow/pdn_top.tcl flow/check_supplies.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/pdn_top.tcl flow/check_supplies.tcl $(TOP_FLOW_COMMON))
 $(TOP)/pdn.odb: $(TOP)/pdn.sha
 	$(call openroad,nsu_top,pdn_top)
 
 $(TOP)/global_place.sha: $(TOP)/pdn.odb FORCE
 	$(call stamp,$< $(TOP_VIEWS)/nsu_partition_slow.lib $(PARTITION)/scan_chains.rpt flow/global_place.tcl flow/scan_chains.tcl \
-		flow/scan_prefixes.tcl $(FLOW_COMMON) constraints/nsu_top.func.sdc)
+		flow/scan_prefixes.tcl $(TOP_FLOW_COMMON) constraints/nsu_top.func.sdc)
 # The top's registers are then shared out between its own chains and the partition chains
 $(TOP)/global_place.odb: $(TOP)/global_place.sha
 	$(call openroad,nsu_top,global_place)
 	$(call openroad,nsu_top,scan_prefixes) || (rm -f $@; exit 1)
 
 $(TOP)/place.sha: $(TOP)/global_place.odb FORCE
-	$(call stamp,$< $(TOP_VIEWS)/nsu_partition_slow.lib flow/place.tcl flow/fanout_trees.tcl $(FLOW_COMMON) \
+	$(call stamp,$< $(TOP_VIEWS)/nsu_partition_slow.lib flow/place.tcl flow/fanout_trees.tcl $(TOP_FLOW_COMMON) \
 		constraints/nsu_top.func.sdc)
 $(TOP)/place.odb: $(TOP)/place.sha
 	$(call openroad,nsu_top,place)

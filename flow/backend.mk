@@ -52,7 +52,7 @@ signoff-partition: $(PARTITION)/final.gds $(PARTITION)/synth.v
 	$(SIGNOFF) run signoff/nsu_partition.toml -j $(THREADS) --out $(BUILD)/signoff/partition $(if $(RECORD),--record)
 
 # TOP BACKEND
-TOP_BACKEND_COMMON := flow/backend.tcl $(FLOW_COMMON) constraints/nsu_top.func.sdc \
+TOP_BACKEND_COMMON := flow/backend.tcl $(TOP_FLOW_COMMON) constraints/nsu_top.func.sdc \
 	$(TOP_VIEWS)/nsu_partition_slow.lib $(TOP_VIEWS)/nsu_partition_fast.lib
 
 .PHONY: cts-top route-top final-top gds-top signoff-top

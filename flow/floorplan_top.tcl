@@ -52,13 +52,13 @@ set partition_width [expr {[$partition_master getWidth] / 1e3}]
 set partition_height [expr {[$partition_master getHeight] / 1e3}]
 
 # OUTLINE
-# Two partitions and the channel between them set the width, and the spine takes the top's own cells and
-# SRAMs at the spine utilization across that width
+# Two partitions and the channel between them set the width, and the spine takes the top's own cells, grown
+# by the buffers that the clock tree and repair add, and its SRAMs at the spine utilization across that width
 set site_width [expr {[[find_site $site] getWidth] / 1e3}]
 set row_height [expr {[[find_site $site] getHeight] / 1e3}]
 set channel [expr {$site_width * floor($top_channel_width / $site_width)}]
 set core_width [expr {2 * $partition_width + $channel}]
-set spine_area [expr {($cell_area + $sram_area) / $top_spine_utilization}]
+set spine_area [expr {($top_cell_growth * $cell_area + $sram_area) / $top_spine_utilization}]
 set spine_height [expr {$row_height * ceil($spine_area / $core_width / $row_height)}]
 set core_height [expr {2 * $partition_height + $spine_height}]
 set margin_x [expr {$site_width * ceil($top_margin / $site_width)}]

@@ -6,7 +6,7 @@ read_constraints [flow_sdc_files]
 set_flow_rc
 set_dont_use $dont_use
 set_routing_layers -signal [join $routing_layers($design) -]
-foreach {layer adjustment} $layer_adjustment {
+foreach {layer adjustment} $place_layer_adjustment($design) {
     if {[lsearch -exact [lmap layer_object [[ord::get_db_tech] getLayers] {$layer_object getName}] $layer] >= 0} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -16,7 +16,7 @@ foreach {layer adjustment} $layer_adjustment {
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
-set placement_args [list -density $place_density($design) -pad_left 1 -pad_right 1]
+set placement_args [list -density $place_density($design) -pad_left 1 -pad_right 1 {*}$global_place_args($design)]
 # The placer's own repair is discarded, because its buffers on the resets would hide them from the
 # balanced trees that placement builds once the chains are stitched
 if {$timing_driven_placement} {

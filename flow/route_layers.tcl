@@ -2,7 +2,7 @@
 # At the top, the stream and broadcast wires pass the descriptor SRAM at the spine's west end, and global
 # routing overflowed there with the partition's adjustments (1,470 after three iterations, 94 with these)
 set route_layer_adjustment(nsu_partition) $layer_adjustment
-set route_layer_adjustment(nsu_top) {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
+set route_layer_adjustment(nsu_top) $place_layer_adjustment(nsu_top)
 
 # The top's residual overflow, a few tracks a gcell where the injection buffer's entries pass the descriptor
 # SRAM at x = 550 um, was not cleared in 100 rip-up rounds (45 minutes), so the top goes on to detailed

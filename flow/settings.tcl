@@ -39,11 +39,9 @@ set wire_cap_scale(fast) 0.88
 
 # CONSTRAINTS
 set asynchronous_inputs(nsu_partition) {}
-set asynchronous_inputs(nsu_top) {rst_n rst_csr_n}
 
 # FLOORPLAN, BOTH LEVELS
 set routing_layers(nsu_partition) {Metal2 Metal5}
-set routing_layers(nsu_top) {Metal2 TopMetal1}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set pin_layers_vertical {Metal2 Metal4}
@@ -58,14 +56,6 @@ set partition_pin_pitch 2.0
 set eco_strip_depth 15.12
 set eco_strip_density 50
 
-# FLOORPLAN, TOP
-set top_spine_utilization 0.55
-set top_channel_width 40.0
-set top_margin 10.08
-set top_sram_halo 15.0
-set top_partition_halo 3.78
-set top_pin_pitch 1.44
-
 # POWER GRID
 set rail_width 0.44
 set topmetal1_strap_width 4.0
@@ -79,7 +69,6 @@ set sram_strap_pitch 15.12
 set scan_max_length 1600
 set scan_out_buffer sg13g2_buf_4
 set scan_chains(nsu_partition) {clk 3}
-set scan_chains(nsu_top) {clk 2 clk_csr 1}
 
 # PLACEMENT
 # Long nets, such as lane 0's voltages on their way to the partition's south pins and the top's stream
@@ -90,16 +79,16 @@ set fanout_tree_min_loads 1000
 set fanout_tree_buffer sg13g2_buf_4
 set fanout_tree_fanout 8
 set place_density(nsu_partition) 0.62
-# The spine is long and thin, and at the partition's density the placer spread each top unit over 1.5 mm
-# of it (the correction's 12,000 cells from x = 1,150 to 2,725 um), so the top packs its units tighter.
-# At 0.80 the clock tree's repair and hold buffers found no room, and legalisation moved the correction's
-# adder cells by up to 130 um, which cost 3 ns at the slow corner.
-set place_density(nsu_top) 0.70
 set detail_max_displacement {600 1000}
 set timing_driven_placement 1
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set place_layer_adjustment(nsu_partition) $layer_adjustment
+set global_place_args(nsu_partition) {}
 set max_placed_utilization(nsu_partition) 0.64
-set max_placed_utilization(nsu_top) 0.70
 set repair_max_utilization(nsu_partition) 70
-set repair_max_utilization(nsu_top) 95
 set rebuffer_chain_limit 8
+
+# TOP
+# Every setting that only the top reads is kept in its own file, so that tuning the top leaves the
+# partition's stage stamps, and so its signed-off layout, alone
+source [file join [file dirname [file normalize [info script]]] settings_top.tcl]

@@ -64,6 +64,22 @@ wrote ``runs/signoff.csv``. A second whole run on the same layout (``make signof
 
     SIGNOFF PASS nsu_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
+Rebuilt from an empty build folder
+----------------------------------
+
+Commit f8fc531 moved the top's settings into their own file, which changed the partition's stamps but not
+one partition setting. The partition was rebuilt from an empty build folder at 8 threads
+(``make build/nsu_partition/views/nsu_partition.lef build/nsu_partition/final.gds``, about 70 minutes).
+Its synthesised netlist, placement DEF, final DEF, abstract and slow and fast timing views are byte for
+byte those of 228f5d5 (compared by SHA-256); the GDS differs only in the dates of its library and
+structure records (1,830 bytes, same length). The whole sign-off run on the rebuilt layout
+(``signoff run signoff/nsu_partition.toml -j 8 --record``, 30 minutes, DRC the last to finish at 1,792 s)
+gave::
+
+    SIGNOFF PASS nsu_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+and wrote the same 13 figures to ``runs/signoff.csv``.
+
 Left open
 ---------
 

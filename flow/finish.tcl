@@ -17,6 +17,12 @@ set report $out/final_timing.rpt
 file delete $report
 
 # ROUTED REPAIR
+# At the top, the routed repair buffers no wires by length and removes no buffers. Buffering by length
+# added 540 buffers on 322 nets and took the top from -0.21 to -0.84 ns on their estimated wires, and a
+# removed fanout-tree buffer stopped incremental global routing on the merged net ([ERROR GRT-0013] Net
+# fanout_tree_net_480 is not present in FastRouteCore structures when trying to merge with net net19418)
+set routed_buffer_removal(nsu_partition) 1
+set routed_buffer_removal(nsu_top) 0
 # Repair at global routing sees the kit's nominal wire estimates, and the routed wires came out slower on
 # the long nets of the lane MACs (0.2 ns at nominal capacitance, 0.58 ns at the slow corner's), and the
 # input ports' registers lost about 0.1 ns of hold to the port diodes' load. The routed design, extracted
@@ -29,9 +35,14 @@ if {$routed_repair($design)} {
     global_route -start_incremental
     estimate_parasitics -global_routing
     read_corner_parasitics routed $repair_corners
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+    if {$route_wire_length_repair($design)} {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+    } else {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
     repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 \
-        -max_utilization $repair_max_utilization($design)
+        -max_utilization $repair_max_utilization($design) \
+        {*}[expr {$routed_buffer_removal($design) ? "" : "-skip_buffer_removal"}]
     repair_timing -hold -hold_margin $routed_hold_margin -max_utilization $repair_max_utilization($design)
     report_corner_slack "repaired" $report
     detailed_placement -max_displacement $detail_max_displacement

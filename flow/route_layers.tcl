@@ -4,9 +4,9 @@
 set route_layer_adjustment(nsu_partition) $layer_adjustment
 set route_layer_adjustment(nsu_top) $place_layer_adjustment(nsu_top)
 
-# The top's residual overflow, a few tracks a gcell where the injection buffer's entries pass the descriptor
-# SRAM at x = 550 um, was not cleared in 100 rip-up rounds (45 minutes), so the top goes on to detailed
-# routing with it after fewer rounds
+# The top's residual overflow in the first pass, a few tracks a gcell where the injection buffer's entries
+# passed the descriptor SRAM at x = 550 um, was not cleared in 100 rip-up rounds (45 minutes), so the top
+# has fewer rounds and goes on with what is left; in the spine sized for its buffers none is left
 set route_congestion_iterations(nsu_partition) $congestion_iterations
 set route_congestion_iterations(nsu_top) 15
 set route_allow_congestion(nsu_partition) 0
@@ -18,16 +18,14 @@ set route_allow_congestion(nsu_top) 1
 set route_clock_rules(nsu_partition) 1
 set route_clock_rules(nsu_top) 0
 
-# With the top's residual overflow, antenna repair's incremental global routing searched congested nets for
-# over 20 minutes after its first round of 63 diodes without finishing, so the top is routed without
-# antenna repair and its antenna check is left to sign-off
+# Antenna repair and the routed repair run at both levels. The top went without them while its global
+# routing kept an overflow (antenna repair's incremental routing then searched congested nets for over 20
+# minutes) and its setup missed by over 3 ns; in the spine sized for its buffers it routes with no
+# overflow, no router violations and 84 antenna violations, 0.39 ns short at the slow corner.
 set route_antenna_repair(nsu_partition) 1
-set route_antenna_repair(nsu_top) 0
-
-# The top's routed repair is left out in this pass: its setup misses by over 3 ns after global routing, more
-# than a routed repair mends, and the reroute of the cells it touches would cost most of an hour
+set route_antenna_repair(nsu_top) 1
 set routed_repair(nsu_partition) 1
-set routed_repair(nsu_top) 0
+set routed_repair(nsu_top) 1
 
 # Wire-length repair at global routing
 set route_wire_length_repair(nsu_partition) 1

@@ -16,8 +16,9 @@ case $fault in
         partition_spef[slow]=build/flat_timing/absent.spef
         modes=func corners=slow ;;
     unannotated)
+        # A development run judges the partition's own drivers, which this file leaves unannotated
         partition_spef[slow]=tests/cases/flat_timing/clock_only.spef
-        modes=func corners=slow ;;
+        development=1 modes=func corners=slow ;;
     black-box)
         partition_netlist=tests/cases/flat_timing/other_module.v
         modes=func corners=slow ;;

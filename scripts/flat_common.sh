@@ -14,9 +14,9 @@ development=0
 modes=""
 corners="slow fast"
 partition_netlist=build/nsu_partition/final.v
-top_netlist=build/nsu_top/final.v
+top_netlist=build/nsu_top/eco.v
 declare -A partition_spef=([slow]=build/nsu_partition/final_slow.spef [fast]=build/nsu_partition/final_fast.spef)
-declare -A top_spef=([slow]=build/nsu_top/final_slow.spef [fast]=build/nsu_top/final_fast.spef)
+declare -A top_spef=([slow]=build/nsu_top/eco_slow.spef [fast]=build/nsu_top/eco_fast.spef)
 out=build/flat_timing
 while [ $# -gt 0 ]; do
     [ "$1" = --development ] || [ $# -ge 2 ] || usage
@@ -97,6 +97,21 @@ start_fault() {
     mkdir -p "$out"
 }
 
+# The top's parasitics with the partition's stitched in for each copy, one file for each corner
+declare -A stitched_spef=()
+stitch_parasitics() {
+    local corner
+    for corner in $corners; do
+        stitched_spef[$corner]=$out/stitched_$corner.spef
+        rm -f "${stitched_spef[$corner]}"
+        if ! python3 scripts/stitch_spef.py "${top_spef[$corner]}" "${partition_spef[$corner]}" \
+            "${stitched_spef[$corner]}" > "$out/stitch_$corner.log" 2>&1; then
+            result FAIL "$corner: the parasitics were not stitched: $(tail -1 "$out/stitch_$corner.log")"
+            rm -f "${stitched_spef[$corner]}"
+        fi
+    done
+}
+
 # One session for each mode and corner, four at a time with one thread each
 run_sessions() {
     local script=$1
@@ -105,6 +120,7 @@ run_sessions() {
     [ -n "$table" ] || { result FAIL "signoff/nsu_top.toml lists no mode"; finish; }
     [ -n "$modes" ] || modes=$(echo "$table" | cut -d' ' -f1)
     sessions=()
+    [ "$development" = 1 ] || stitch_parasitics
     local mode corner sdc session
     for mode in $modes; do
         sdc=$(echo "$table" | awk -v mode="$mode" '$1 == mode { $1 = ""; print }')
@@ -123,7 +139,7 @@ run_sessions() {
             done
             (
                 local top=""
-                [ "$development" = 1 ] || top=${top_spef[$corner]}
+                [ "$development" = 1 ] || top=${stitched_spef[$corner]}
                 local tool_args=(-no_splash -exit)
                 [ "$(basename "$sta_tool")" = openroad ] && tool_args=(-no_init -no_splash -exit -threads 1)
                 FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$session FLAT_SDC="$sdc $extra_sdc" \

@@ -129,16 +129,20 @@ if {[llength $unbound]} {
 result PASS "link: nsu_top with [join $copies {, }] from $partition_netlist, [llength [sta::network_leaf_instances]] cells"
 
 # PARASITICS
-foreach copy $copies {
-    set text [captured "read_spef -path $copy $partition_spef" { read_spef -path $copy $partition_spef }]
-    if {[llength [warnings $text]]} {
-        stop "read_spef -path $copy $partition_spef: [llength [warnings $text]] warnings, such as [lindex [warnings $text] 0]"
-    }
-}
+# With the top's parasitics, the driver has stitched the partition's into them (scripts/stitch_spef.py), one
+# copy for each instance, so that a net across the edge is one network; read one after the other, each
+# crossing net kept only the half that holds its driver. A development run reads the partition's alone.
 if {$top_spef ne ""} {
     set text [captured "read_spef $top_spef" { read_spef $top_spef }]
     if {[llength [warnings $text]]} {
         stop "read_spef $top_spef: [llength [warnings $text]] warnings, such as [lindex [warnings $text] 0]"
+    }
+} else {
+    foreach copy $copies {
+        set text [captured "read_spef -path $copy $partition_spef" { read_spef -path $copy $partition_spef }]
+        if {[llength [warnings $text]]} {
+            stop "read_spef -path $copy $partition_spef: [llength [warnings $text]] warnings, such as [lindex [warnings $text] 0]"
+        }
     }
 }
 
@@ -213,7 +217,7 @@ if {[llength $judged] > $unannotated_allowed} {
 if {$top_spef eq ""} {
     result PASS "parasitics: development run without the top's parasitics, $excused drivers in the top or across an edge left out, [llength $judged] others not fully annotated, $unloaded without a load"
 } else {
-    result PASS "parasitics: $partition_spef on each copy and $top_spef, [llength $judged] loaded drivers not fully annotated, $unloaded without a load"
+    result PASS "parasitics: $top_spef (the top's with $partition_spef on each copy), [llength $judged] loaded drivers not fully annotated, $unloaded without a load"
 }
 
 # CONSTRAINTS

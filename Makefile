@@ -152,16 +152,16 @@ signoff:
 check-scan-partition: $(PARTITION)/final.odb
 	scripts/check_scan.sh --level partition $(if $(FAULT),--fault $(FAULT))
 
-check-scan-top: $(TOP)/final.odb
+check-scan-top: $(TOP)/eco.odb
 	scripts/check_scan.sh --level top $(if $(FAULT),--fault $(FAULT))
 
-check-flat-timing: $(TOP)/final.odb $(PARTITION)/final.odb
+check-flat-timing: $(TOP)/eco.odb $(PARTITION)/final.odb
 	scripts/check_flat_timing.sh $(if $(FAULT),--fault $(FAULT)) $(FLAT_ARGS)
 
-check-budgets: $(TOP)/final.odb $(PARTITION)/final.odb
+check-budgets: $(TOP)/eco.odb $(PARTITION)/final.odb
 	scripts/check_budgets.sh $(if $(FAULT),--fault $(FAULT)) $(FLAT_ARGS)
 
-check-clocks: $(TOP)/final.odb $(PARTITION)/final.odb
+check-clocks: $(TOP)/eco.odb $(PARTITION)/final.odb
 	scripts/check_clocks.sh $(if $(FAULT),--fault $(FAULT)) $(FLAT_ARGS)
 
 # TOP

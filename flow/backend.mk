@@ -55,11 +55,12 @@ signoff-partition: $(PARTITION)/final.gds $(PARTITION)/synth.v
 TOP_BACKEND_COMMON := flow/backend.tcl $(TOP_FLOW_COMMON) constraints/nsu_top.func.sdc \
 	$(TOP_VIEWS)/nsu_partition_slow.lib $(TOP_VIEWS)/nsu_partition_fast.lib
 
-.PHONY: cts-top route-top final-top gds-top signoff-top
+.PHONY: cts-top route-top final-top eco-top gds-top signoff-top
 
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
 final-top: $(TOP)/final.odb
+eco-top: $(TOP)/eco.odb
 gds-top: $(TOP)/final.gds
 
 $(TOP)/cts.sha: $(TOP)/place.odb FORCE
@@ -83,10 +84,18 @@ $(TOP)/final.sha: $(TOP)/route.odb $(TOP)/routed_slow.spef FORCE
 $(TOP)/final.odb: $(TOP)/final.sha
 	$(call openroad,nsu_top,finish)
 
-$(TOP)/gds.sha: $(TOP)/final.odb $(PARTITION)/final.gds FORCE
-	$(call stamp,$(TOP)/final.def $(TOP_VIEWS)/nsu_partition.lef $(PARTITION)/final.gds flow/gds.py)
+# The last misses of the routed top are mended by a timing ECO on its routed database; eco.odb is the
+# top's final layout
+$(TOP)/eco.sha: $(TOP)/final.odb FORCE
+	$(call stamp,$< $(TOP)/final_slow.spef $(TOP)/final_nominal.spef $(TOP)/final_fast.spef flow/eco_top.tcl \
+		flow/route_layers.tcl flow/check_supplies.tcl $(TOP_BACKEND_COMMON))
+$(TOP)/eco.odb: $(TOP)/eco.sha
+	$(call openroad,nsu_top,eco_top)
+
+$(TOP)/gds.sha: $(TOP)/eco.odb $(PARTITION)/final.gds FORCE
+	$(call stamp,$(TOP)/eco.def $(TOP_VIEWS)/nsu_partition.lef $(PARTITION)/final.gds flow/gds.py)
 $(TOP)/final.gds: $(TOP)/gds.sha
-	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(TOP)/final.def -rd design=nsu_top \
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(TOP)/eco.def -rd design=nsu_top \
 		-rd blocks=$(abspath $(TOP_VIEWS)/nsu_partition.lef):$(abspath $(PARTITION)/final.gds) \
 		-rd out_file=$@ > $(TOP)/gds.log 2>&1 || (tail $(TOP)/gds.log; exit 1)
 

@@ -39,15 +39,16 @@ done
 cd "$(dirname "$0")/.."
 
 case $level in
-    partition) design=nsu_partition ;;
-    top) design=nsu_top ;;
+    partition) design=nsu_partition final=final ;;
+    top) design=nsu_top final=eco ;;
     *) usage ;;
 esac
 case $fault in
     ""|skip_flop|tie_scd|wrong_length|bad_report|wrong_prefix) ;;
     *) usage ;;
 esac
-netlist=${netlist:-build/$design/final.v}
+# The top's final layout is the one after its timing ECO
+netlist=${netlist:-build/$design/$final.v}
 threads=4
 seed=1
 

@@ -1,0 +1,151 @@
+source [file dirname [info script]]/load.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/route_layers.tcl
+
+# TIMING ECO OF THE TOP
+# The last misses of the routed and filled top are mended on its routed database, with the extracted
+# parasitics of finish: clock pins whose slew at the typical corner is over the sign-off's limit, and the
+# last setup and hold misses at the slow and fast corners. Only the nets whose pins change or whose cells
+# move are routed again. On the top of 7233930 the sign-off found six clock pins at 208 ps on one clock net,
+# a 1 mm wire from a tree buffer to two registers and a leaf buffer at the spine's east end, and one setup
+# path 0.022 ns short.
+set eco_clock_slew_limit 0.150e-9
+set eco_clock_slew_margin 0.005e-9
+set eco_clock_buffer sg13g2_buf_16
+
+set repair_corners {slow typical fast}
+open_corner_checkpoint final
+set ::clock_tree_built 1
+read_constraints [flow_sdc_files]
+set_flow_rc $repair_corners
+set_dont_use $dont_use
+set_routing_layers -signal [join $routing_layers($design) -]
+foreach {layer adjustment} $route_layer_adjustment($design) {
+    if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+# finish wrote the typical corner's parasitics, at nominal capacitance, as final_nominal.spef
+read_spef -corner slow $out/final_slow.spef
+read_spef -corner typical $out/final_nominal.spef
+read_spef -corner fast $out/final_fast.spef
+set report $out/eco_timing.rpt
+file delete $report
+report_corner_slack "final" $report
+set block [ord::get_db_block]
+
+# CLOCK PINS OVER THE SLEW LIMIT
+# Each clock net with load pins over the limit at the typical corner gets one buffer halfway between its
+# driver and those pins, and the buffer drives them
+proc typical_slew {pin} {
+    sta::redirect_string_begin
+    report_slews -scenes typical -digits 4 $pin
+    set text [sta::redirect_string_end]
+    set values [regexp -all -inline {\d+\.\d+} $text]
+    if {![llength $values]} {
+        error "eco: no slew read for [get_full_name $pin] from '$text'"
+    }
+    return [tcl::mathfunc::max {*}$values]
+}
+
+proc clock_slew_misses {limit} {
+    set misses {}
+    foreach db_net [[ord::get_db_block] getNets] {
+        if {[$db_net getSigType] ne "CLOCK"} continue
+        set net [get_nets [$db_net getName]]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set over {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            # A partition's clock pin is left alone: the top's tree is balanced with its insertion delay
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq "nsu_partition"} continue
+            if {[get_property $pin slew_max] > $limit && [typical_slew $pin] > $limit} {
+                lappend over $pin
+            }
+        }
+        if {[llength $over]} {
+            lappend misses [list $net $driver $over]
+        }
+    }
+    return $misses
+}
+
+proc pin_location {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getOrigin] x y
+    return [list [expr {$x / 1e3}] [expr {$y / 1e3}]]
+}
+
+set snapshot [routed_snapshot]
+remove_fillers
+global_route -start_incremental
+
+set limit [expr {($eco_clock_slew_limit - $eco_clock_slew_margin) * 1e9}]
+set misses [clock_slew_misses $limit]
+set added 0
+foreach miss $misses {
+    lassign $miss net driver over
+    lassign [pin_location $driver] dx dy
+    set lx 0.0
+    set ly 0.0
+    foreach pin $over {
+        lassign [pin_location $pin] x y
+        set lx [expr {$lx + $x / [llength $over]}]
+        set ly [expr {$ly + $y / [llength $over]}]
+    }
+    set location [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]
+    incr added
+    puts [format "eco: %s drives %d clock pins over %.0f ps at the typical corner (%s); buffer at %.0f %.0f" \
+        [get_full_name $driver] [llength $over] [expr {$limit * 1e3}] [join [lmap pin $over {get_full_name $pin}] ", "] \
+        {*}$location]
+    insert_buffer -buffer_cell $eco_clock_buffer -net [get_full_name $net] -load_pins $over \
+        -location $location -buffer_name eco_clock_$added -net_name eco_clock_net_$added
+}
+puts "eco: $added clock buffers"
+# The new nets have no global route yet: they are estimated from placement, and the others read back
+estimate_parasitics -placement
+read_spef -corner slow $out/final_slow.spef
+read_spef -corner typical $out/final_nominal.spef
+read_spef -corner fast $out/final_fast.spef
+
+# SETUP AND HOLD
+repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 \
+    -max_utilization $repair_max_utilization($design) -skip_buffer_removal
+repair_timing -hold -hold_margin $routed_hold_margin -max_utilization $repair_max_utilization($design)
+report_corner_slack "repaired" $report
+
+# ROUTE THE CHANGES
+detailed_placement -max_displacement $detail_max_displacement
+destroy_touched_wires $snapshot
+global_route -end_incremental {*}[expr {$route_allow_congestion($design) ? "-allow_congestion" : ""}]
+set route_args [list -output_drc $out/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$route_antenna_repair($design) && $round <= $routing_antenna_rounds && [check_antennas]} \
+    {incr round} {
+    repair_antennas $diode_cell -iterations 1
+    detailed_route {*}$route_args
+}
+
+# FILL AND CHECKS
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+check_antennas -report_file $out/eco_antennas.rpt
+source $flow_dir/check_supplies.tcl
+
+# SAVE
+save_checkpoint eco
+write_def $out/eco.def
+write_verilog $out/eco.v
+
+# EXTRACTED TIMING
+set repair_corners {slow fast}
+extract_corner_parasitics $rcx_rules eco $repair_corners
+report_corner_slack "eco" $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $report
+report_design_area >> $report
+puts [exec cat $report]

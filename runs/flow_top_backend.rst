@@ -201,14 +201,99 @@ The placer's density target (0.70) stays as it was, so it still packs the units 
 the extra rows mostly empty, and the fullest bins are as full as before. A taller spine needs a lower
 target too. The trial stopped at the tree, so its global routing is not known.
 
+Second pass: the spine sized for its buffers (f8fc531 and 7233930)
+------------------------------------------------------------------
+
+Commit f8fc531 put the fixes of the trial into the flow together: the spine sized for 1.34 times the
+synthesised cell area (431 um high), the top placed at a density target of 0.60 in place of 0.70, and
+routability-driven global placement with the router's own layer adjustments. The top's settings moved
+to ``flow/settings_top.tcl`` at the same time. The run used 6 threads up to routing and 8 after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First pass (061a409 / 27e2e41)
+     - Second pass (f8fc531, 7233930)
+   * - spine
+     - 2,719 x 340 um, 63.7% placed
+     - 2,719 x 431 um, 50.4% placed (``check_floorplan.tcl``: 24 of 24 pass)
+   * - placement, setup
+     - -0.22 ns
+     - -0.16 ns, TNS -1.05 ns (routability: weighted congestion 1.07, target not reached)
+   * - clock tree, repaired, setup / hold slow / hold fast
+     - -0.62 ns (10 endpoints) / +0.12 / +0.05 ns
+     - -0.14 ns (5 endpoints) / +0.14 / +0.04 ns
+   * - 50 um bins over 80% after the tree
+     - not counted
+     - 30, the fullest at 108% (x 550-600 um, beside the descriptor SRAM's west end)
+   * - global route overflow
+     - 141 after 15 rounds
+     - 0 after 10 rounds (1 minute)
+   * - global route, before repair, setup
+     - -1.32 ns (178 endpoints)
+     - -0.66 ns (148 endpoints)
+   * - global route, repaired, setup / hold slow / hold fast
+     - -2.06 ns (24 endpoints)
+     - -0.39 ns (11 endpoints) / +0.16 / +0.01 ns
+   * - legalisation displacement, average / largest
+     - 0.6 / 102 um
+     - 0.3 / 54 um
+   * - detailed routing
+     - 434 violations in round 8, stopped
+     - 12,157, 3,312, 2,998, 53, 0 in five rounds (about 22 minutes)
+   * - antennas
+     - not repaired
+     - 84 without repair; with it 33 diodes at global routing, then 14, 2 and 0 nets after detailed
+       routing (24 more diodes)
+   * - routed, extracted, setup / hold slow / hold fast
+     - none
+     - -0.21 ns (2 endpoints) / +0.17 / 0.00 ns
+   * - after the routed repair and its reroute, extracted
+     - none
+     - -0.02 ns (1 endpoint) / +0.34 / +0.10 ns; 0 router violations, 0 antenna violations
+
+The first route of this pass (f8fc531) still ran without antenna repair or routed repair, which the first
+pass had left out because of its overflow and its 3 ns setup miss; it reached 0 router violations and
+84 antenna violations at -0.39 ns, so commit 7233930 turned both on. Its first finish stopped in the
+routed repair: buffering by length added 540 buffers on 322 nets (-0.21 to -0.84 ns on their estimated
+wires), and the removal of a fanout tree's buffer then stopped incremental global routing with
+``[ERROR GRT-0013] Net fanout_tree_net_480 is not present in FastRouteCore structures when trying to merge
+with net net19418``. The top's routed repair now only sizes and adds buffers. The GDS followed, and
+the sign-off run on it is recorded in ``runs/signoff_top_first.rst``.
+
+Timing ECO on the routed top (d56906a)
+--------------------------------------
+
+``flow/eco_top.tcl`` (``make eco-top``, 8 threads, about 20 minutes) opened finish's routed and filled
+database with its extracted parasitics at the slow, typical (nominal wire capacitance) and fast corners.
+It put one ``sg13g2_buf_16`` halfway between the driver and the far pins of each clock net with register
+or buffer pins over 145 ps at the typical corner, 5 ps under sign-off's 150 ps limit; a partition's clock
+pin was left alone, since the top's tree is balanced with its insertion delay. Eight nets qualified:
+the two wire buffers of the register tree that run 1 mm east along the spine (``wire19397``,
+``wire19398``, with ``volt_valid`` and the column store's ``read_issued_q``), the column store's
+write-address registers on their gated clock (three nets), two register-tree nets at the west end and
+the column SRAM's clock branch. Setup and hold repair then resized 2 cells and added 9 hold buffers.
+158 instances were new, moved or resized, and the wires of 262 nets were routed again: 1,245, 190, 167,
+2, 0 router violations in five rounds (6 minutes), 0 antenna violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, slow corner
+     - finish (7233930)
+     - ECO (d56906a)
+   * - setup
+     - -0.02 ns (1 endpoint)
+     - +0.01 ns
+   * - hold slow / fast
+     - +0.34 / +0.10 ns
+     - +0.33 / +0.11 ns
+
 Left open
 ---------
 
-* The top's setup: the repair and hold buffers find too little room, and each legalisation moves cells
-  far enough to undo the repair. The top's clock tree spreads its registers over 1 ns, which creates the
-  hold misses that most of those buffers mend.
-* The residual global-route overflow and the missing antenna repair at the top.
-* The spine is too full for the buffers that the tree and repair add. It needs room for them in the
-  floorplan (the spine's height is set from the synthesised area alone) or fewer of them, and the
-  correction's shift count needs a shallower circuit or a pipeline stage.
-* Detailed routing should start only without overflow.
+* The correction's shift count (``entry_q`` to ``entry_shift_q``) is still among the worst paths; a
+  shallower circuit or a pipeline stage would give it margin.
+* The first-pass items above (tree spread over 1 ns, the hold buffers that it needs) stand: the flat
+  clock skew of the top is 1.02 ns at the slow corner (``runs/signoff_top_first.rst``).

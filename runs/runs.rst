@@ -171,3 +171,48 @@ fast corners. Figures before the clock tree use ideal clocks.
      - not run
      - spine 50.3% placed
      - flow_top_backend.rst
+   * - partition rebuilt from an empty folder, sign-off, on f8fc531
+     - sign-off, PASS
+     - +0.074
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 566,238 um2 of cells
+     - signoff_partition_second.rst
+   * - top, spine 431 um, placed at 0.60, routability-driven, on f8fc531
+     - detailed routing (no antenna or routed repair)
+     - -0.39 (global route, repaired)
+     - -1.15
+     - +0.16 / +0.01
+     - 0
+     - 0 (84 antenna)
+     - spine 50.4% placed
+     - flow_top_backend.rst
+   * - top with antenna and routed repair, on 7233930
+     - GDS
+     - -0.02 (extracted)
+     - -0.02
+     - +0.34 / +0.10
+     - 0
+     - 0
+     - 5.47 mm2 of instances with the partitions and SRAMs, 91% of the core
+     - flow_top_backend.rst
+   * - top sign-off, on 7233930
+     - sign-off, FAIL (equiv, rtl, slack, clocks)
+     - -0.022
+     - -0.022
+     - +0.099
+     - 0
+     - 0 (DRC and LVS pass)
+     - 572,790 um2 of cells
+     - signoff_top_first.rst
+   * - top timing ECO, on d56906a
+     - GDS
+     - +0.01 (extracted)
+     - 0
+     - +0.33 / +0.11
+     - 0
+     - 0
+     - 8 clock buffers, 2 resized, 9 hold buffers
+     - flow_top_backend.rst

@@ -107,6 +107,10 @@ Each figure is at the slow corner (1.08 V, 125 C) unless a corner is named, from
      - 63.1% of a 340 um spine, against at most 70%
      - ``make check-floorplan-top`` on the placed top
 
+On the top of commit f8fc531 (``flow/floorplan_top.tcl`` sizes the spine for the tree and repair
+buffers), R11 reads 50.4% of a 431 um spine placed (``make check-floorplan-top``), and the routed top
+has no global-routing overflow; the spine of 340 um overflowed once those buffers were in.
+
 R9 and R11 hold. R10 holds for lane 0 and is missed by up to 0.07 ns on lane 1 and by up to 0.29 ns on the top's SRAMs, where the lead of 0.60 to 0.70 ns at the slow corner falls to 0.24 to 0.29 ns at the fast corner; hold repair buffers those pins.
 
 Second reading

@@ -413,13 +413,13 @@ RTL freeze
 
 The RTL is frozen at commit f4550b2.
 A later RTL change needs a reason from a report, a review finding or a failing test, and is named in the design review.
-The outlines below are derived from the frozen netlists, with every flop at its scan size (``flow/floorplan_partition.tcl`` and ``flow/floorplan_top.tcl`` print the derivation).
+The outlines below are derived from the frozen netlists, with every flop at its scan size (``flow/floorplan_partition.tcl`` and ``flow/floorplan_top.tcl`` print the derivation). The spine's cell area is raised by the 34% that the clock tree and repair added on the first routed top (commit 061a409), so that those buffers find room; sized from the synthesised area alone (340 um) the spine's global routing overflowed (run record "Top: clock tree, routing and GDS", section "Second pass: the spine sized for its buffers").
 
 ==========================  ===========================================================================
 Level                       Outline
 ==========================  ===========================================================================
 partition                   1,339.68 x 895.86 um (1.5 : 1) at 54% starting utilisation, 29,018 cells and 446,161 um2 after netlist cleanup
-top                         die 2,739.36 x 2,154.60 um, spine 2,719 x 340 um at 55% (22,796 cells, 405,451 um2, and both SRAMs), channels 39.84 um
+top                         die 2,739.36 x 2,245.32 um, spine 2,719 x 431 um at 55% (22,796 cells, 405,451 um2 raised 1.34 times for the tree and repair buffers, and both SRAMs), channels 39.84 um
 ==========================  ===========================================================================
 
 Partition

@@ -289,6 +289,16 @@ the column SRAM's clock branch. Setup and hold repair then resized 2 cells and a
    * - hold slow / fast
      - +0.34 / +0.10 ns
      - +0.33 / +0.11 ns
+   * - flat, stitched parasitics: setup / recovery, slow, func
+     - -0.038 ns / -0.204 ns (581 endpoints)
+     - -0.006 ns / -0.194 ns (574 endpoints)
+   * - flat clk skew over all registers, slow / fast
+     - 1.023 / 0.487 ns
+     - 1.153 / 0.521 ns
+
+The ECO's clock buffers raised the flat skew over the limit of 0.5 ns at the fast corner too: a buffer
+placed halfway along a branch delays only that branch. The figures of the flat checks come from
+``scripts/check_flat_timing.sh`` and ``scripts/check_clocks.sh`` on each layout.
 
 Left open
 ---------

@@ -216,3 +216,12 @@ fast corners. Figures before the clock tree use ideal clocks.
      - 0
      - 8 clock buffers, 2 resized, 9 hold buffers
      - flow_top_backend.rst
+   * - top sign-off after the timing ECO, on d56906a
+     - sign-off, OPEN (equiv, rtl on a tool row)
+     - +0.009
+     - 0
+     - +0.099
+     - 0
+     - 0 (DRC and LVS pass)
+     - 573,400 um2 of cells
+     - signoff_top_first.rst

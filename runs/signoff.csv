@@ -13,16 +13,16 @@ nsu_partition,synth_cells,30815
 nsu_partition,timed_endpoints,21088
 nsu_partition,wire_length_um,2.00645e+06
 nsu_top,bench_step_cycles,510
-nsu_top,cell_area_um2,572790
+nsu_top,cell_area_um2,573401
 nsu_top,core_area_um2,6.0438e+06
 nsu_top,die_area_um2,6.15074e+06
 nsu_top,excepted_endpoints,1180
 nsu_top,exceptions,20
-nsu_top,hold_slack_ns,0.098767
+nsu_top,hold_slack_ns,0.099451
 nsu_top,max_delays_ns,7.14
 nsu_top,period_ns,7.14
-nsu_top,power_mw,123.699
-nsu_top,setup_slack_ns,-0.022466
+nsu_top,power_mw,123.84
+nsu_top,setup_slack_ns,0.009377
 nsu_top,synth_cells,23050
 nsu_top,timed_endpoints,19069
-nsu_top,wire_length_um,2.58647e+06
+nsu_top,wire_length_um,2.58774e+06

@@ -89,6 +89,21 @@ networks, and the timer keeps only the half that holds its driver. ``scripts/sti
 them (628 crossing nets; 204 MB a corner, about 80 s), and the same gate reads 0 loaded drivers not fully
 annotated. The development run, which reads the partition's SPEF alone, is unchanged.
 
+After the timing ECO (d56906a)
+------------------------------
+
+The same command on the layout after the timing ECO (``eco.odb`` and its GDS, with signoff/pending of
+988fb2d), 56 minutes, DRC the last to finish at 3,379 s::
+
+    SIGNOFF OPEN nsu_top (not signed off): 28 passed; open: equiv, rtl; not applicable: frozen, rebuilt, faults, record
+
+Slack and clocks pass (setup +0.009 ns, hold +0.099 ns, no clock pin over 150 ps at the typical corner),
+DRC and LVS pass again, and only the two 'tool:' rows for the partitions' rewired scan inputs stay open.
+The own checks on this layout: scan shift 15 of 15 chains; flat timing 26 passed, 2 failed (setup
+-0.006 ns at one endpoint, recovery -0.194 ns at 574 partition reset pins, slow corner, func); budgets
+51 passed, 31 failed (the same pins as before); clock targets 96 passed, 12 failed (flat clk skew 1.153 ns
+slow and 0.521 ns fast, partition skew 0.415 to 0.418 ns slow).
+
 Left open
 ---------
 

@@ -67,3 +67,7 @@ output_ns = [0.0, 16.0]
 [[goal]]
 figure = "bench_step_cycles"
 max = 544
+
+[[goal]]
+figure = "die_area_um2"
+max = 6150800

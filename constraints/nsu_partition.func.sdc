@@ -20,16 +20,23 @@ set_load 0.02 [all_outputs]
 # side holds in every context and leaves the rest of the period inside the partition.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+# The top's registers opposite the pins are clocked within 0.3 ns of this partition's mean register
+# arrival, either side. The partition therefore takes an input up to 0.3 ns before that arrival. A return
+# output holds for 0.8 ns after it: the 0.3 ns, the 0.4 ns between the early and the late arrival that the
+# derates put on 4 ns of latency, and the hold uncertainty.
 set partition_inputs [get_ports {rst_n partition_id* bcast_*}]
 set_input_delay {*}$outside -max 2.5 $partition_inputs
-set_input_delay {*}$outside -min 0.0 $partition_inputs
+set_input_delay {*}$outside -min -0.3 $partition_inputs
 set_output_delay {*}$outside -max 2.5 [get_ports ret_*]
-set_output_delay {*}$outside -min 0.0 [get_ports ret_*]
+set_output_delay {*}$outside -min -0.8 [get_ports ret_*]
 
 # SCAN PORTS
-# Scan enable and the chain ends are static in functional mode. They take the broadcast budget so that
-# their trees are timed without steering placement.
-set_input_delay {*}$outside -max 2.5 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 2.5 [get_ports scan_out*]
+# Scan enable and the chain ends are static in functional mode. Each chain end runs straight to a top scan
+# port, which has 1 ns outside the die, and the top's wire across the spine takes up to 4 ns, so the chain
+# ends get 5 ns.
+set_input_delay {*}$outside -max 2.5 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$outside -max 5.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -12,7 +12,7 @@ gds-partition: $(PARTITION)/final.gds
 views-partition-final: $(PARTITION)/views/nsu_partition.lef
 
 $(PARTITION)/cts.sha: $(PARTITION)/place.odb FORCE
-	$(call stamp,$< flow/cts_partition.tcl $(BACKEND_COMMON))
+	$(call stamp,$< flow/cts_partition.tcl flow/clock_balance.tcl $(BACKEND_COMMON))
 $(PARTITION)/cts.odb: $(PARTITION)/cts.sha
 	$(call openroad,nsu_partition,cts_partition)
 
@@ -64,7 +64,7 @@ eco-top: $(TOP)/eco.odb
 gds-top: $(TOP)/final.gds
 
 $(TOP)/cts.sha: $(TOP)/place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/fanout_trees.tcl $(TOP_BACKEND_COMMON))
+	$(call stamp,$< flow/cts.tcl flow/fanout_trees.tcl flow/clock_balance.tcl $(TOP_BACKEND_COMMON))
 $(TOP)/cts.odb: $(TOP)/cts.sha
 	$(call openroad,nsu_top,cts)
 

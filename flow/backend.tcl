@@ -9,6 +9,11 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_split_buffer sg13g2_buf_8
+# Leaf nets are balanced into a window of 0.24 ns below the latest register, which leaves 0.11 ns of the
+# specification's 0.35 ns register skew for routing
+set clock_leaf_window 0.24e-9
+set clock_leaf_buffer sg13g2_buf_8
+set clock_leaf_rounds 3
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_lead 0.70e-9
 set sram_clock_lead_tolerance 0.15e-9

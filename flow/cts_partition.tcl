@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/backend.tcl
 source $flow_dir/fanout_trees.tcl
+source $flow_dir/clock_balance.tcl
 
 open_corner_checkpoint place
 read_constraints [flow_sdc_files]
@@ -69,6 +70,10 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement $detail_max_displacement
 set ::clock_tree_built 1
 read_constraints [flow_sdc_files]
+
+# LEAF BALANCE
+balance_leaves $clock_leaf_window $clock_leaf_buffer $clock_leaf_rounds $out/cts_leaves.rpt
+detailed_placement -max_displacement $detail_max_displacement
 estimate_parasitics -placement
 
 # REGISTERS AROUND EACH SRAM

@@ -195,12 +195,10 @@ $(TOP)/pdn.odb: $(TOP)/pdn.sha
 	$(call openroad,nsu_top,pdn_top)
 
 $(TOP)/global_place.sha: $(TOP)/pdn.odb FORCE
-	$(call stamp,$< $(TOP_VIEWS)/nsu_partition_slow.lib $(PARTITION)/scan_chains.rpt flow/global_place.tcl flow/scan_chains.tcl \
-		flow/scan_prefixes.tcl $(TOP_FLOW_COMMON) constraints/nsu_top.func.sdc)
-# The top's registers are then shared out between its own chains and the partition chains
+	$(call stamp,$< $(TOP_VIEWS)/nsu_partition_slow.lib flow/global_place.tcl flow/scan_chains.tcl $(TOP_FLOW_COMMON) \
+		constraints/nsu_top.func.sdc)
 $(TOP)/global_place.odb: $(TOP)/global_place.sha
 	$(call openroad,nsu_top,global_place)
-	$(call openroad,nsu_top,scan_prefixes) || (rm -f $@; exit 1)
 
 $(TOP)/place.sha: $(TOP)/global_place.odb FORCE
 	$(call stamp,$< $(TOP_VIEWS)/nsu_partition_slow.lib flow/place.tcl flow/fanout_trees.tcl $(TOP_FLOW_COMMON) \

@@ -40,10 +40,10 @@ set_output_delay {*}$register_port -min 0.0 [get_ports {csr_ack csr_rdata*}]
 
 # SOUTH SCAN PORTS
 # Scan ports are static in functional mode, so only their routes are timed, within a 1 ns budget outside.
-# Chain 14 is the register-port chain and is timed on clk_csr.
+# Chain 15 is the register-port chain and is timed on clk_csr.
 set main_scan_in {}
 set main_scan_out {}
-for {set chain 0} {$chain < 14} {incr chain} {
+for {set chain 0} {$chain < 15} {incr chain} {
     lappend main_scan_in [get_ports "scan_in\[$chain\]"]
     lappend main_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -51,10 +51,10 @@ set_input_delay {*}$main -max 1.0 $main_scan_in
 set_input_delay {*}$main -min 0.0 $main_scan_in
 set_output_delay {*}$main -max 1.0 $main_scan_out
 set_output_delay {*}$main -min 0.0 $main_scan_out
-set_input_delay {*}$register_port -max 16.0 [get_ports {scan_in[14]}]
-set_input_delay {*}$register_port -min 0.0 [get_ports {scan_in[14]}]
-set_output_delay {*}$register_port -max 16.0 [get_ports {scan_out[14]}]
-set_output_delay {*}$register_port -min 0.0 [get_ports {scan_out[14]}]
+set_input_delay {*}$register_port -max 16.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$register_port -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$register_port -max 16.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$register_port -min 0.0 [get_ports {scan_out[15]}]
 
 # SCAN CONTROL
 # Scan enable and scan mode hold one value in each sign-off mode. The flow leaves them free, so only their

@@ -39,10 +39,10 @@ set_output_delay {*}$register_port -max 16.0 [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$register_port -min 0.0 [get_ports {csr_ack csr_rdata*}]
 
 # SOUTH SCAN PORTS
-# Chains 0 to 13 shift on clk and chain 14 on clk_csr
+# Chains 0 to 14 shift on clk and chain 15 on clk_csr
 set main_scan_in {}
 set main_scan_out {}
-for {set chain 0} {$chain < 14} {incr chain} {
+for {set chain 0} {$chain < 15} {incr chain} {
     lappend main_scan_in [get_ports "scan_in\[$chain\]"]
     lappend main_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -50,10 +50,10 @@ set_input_delay {*}$main -max 16.0 $main_scan_in
 set_input_delay {*}$main -min 0.0 $main_scan_in
 set_output_delay {*}$main -max 16.0 $main_scan_out
 set_output_delay {*}$main -min 0.0 $main_scan_out
-set_input_delay {*}$register_port -max 16.0 [get_ports {scan_in[14]}]
-set_input_delay {*}$register_port -min 0.0 [get_ports {scan_in[14]}]
-set_output_delay {*}$register_port -max 16.0 [get_ports {scan_out[14]}]
-set_output_delay {*}$register_port -min 0.0 [get_ports {scan_out[14]}]
+set_input_delay {*}$register_port -max 16.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$register_port -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$register_port -max 16.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$register_port -min 0.0 [get_ports {scan_out[15]}]
 
 # SCAN CONTROL
 # Scan enable and scan mode hold one value in each sign-off mode. The flow leaves them free, so only their

@@ -31,6 +31,7 @@
       "rtl/nsu_sram_64x64.sv",
       "rtl/nsu_synchronizer.sv",
       "rtl/nsu_reset_synchronizer.sv",
+      "rtl/nsu_reset_register.sv",
       "rtl/nsu_csr.sv",
       "rtl/nsu_descriptor_store.sv",
       "rtl/nsu_injection_buffer.sv",

@@ -180,3 +180,48 @@ These changes to the plan were worked through in the same way before they were m
      - moderate
      - The specification takes the synthesised sizes as the planned ones, and the outlines are derived from the synthesised area.
      - floorplan stage of both levels, utilisation check
+
+Changes after the first routed sign-off
+---------------------------------------
+
+These changes come from the top's first sign-off and the project's own checks of its final layout (run record "Top: first sign-off"), and were read against the requirements before their RTL and scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The top's scan stitching drove each partition's ``scan_in`` from the last top register of a chain to avoid a new port. The sign-off's equivalence and RTL comparison then found the twelve partition scan pins driven differently from the RTL, and a macro pin cannot be named as inserted.
+     - moderate
+     - Each partition chain keeps its own top scan port. The top's clk flops take three chains of their own and its clk_csr flops one, so ``scan_in`` and ``scan_out`` are 16 bits wide.
+     - sign-off ``equiv`` and ``rtl`` of the top, ``make check-scan-top``, ``make check-floorplan-top``
+   * - D2
+     - The tree builder balanced the top's registers against the partitions' insertion delay with chains of delay buffers, which left them at 3.7 to 4.7 ns of latency against 2.2 to 2.5 ns at the partition pins. The flat skew was 1.15 ns (limit 0.5), and ``ret_data`` missed its hold budget.
+     - serious
+     - A trunk with matched arms to the four partition clock pins, a buffer beside each pin, and the top's own tree fed from the trunk at the tap that matches the partitions' register latency (specification, section Clocks).
+     - ``make check-clocks``, ``make check-budgets``
+   * - D3
+     - ``rst_n`` reached each partition 0.85 to 0.99 ns after its 2.5 ns budget, and flat recovery failed by 0.19 ns at 574 partition registers, because the released reset crossed the spine and the partition's 3 ns reset tree in one cycle.
+     - serious
+     - A reset register beside each partition's ``rst_n`` pin, released one cycle after the top (specification, section Resets).
+     - ``reset_main``, ``reset_csr``, ``scripts/check_reset_x.sh``, ``make check-flat-timing``
+   * - D4
+     - The partition's hold budgets were 0 ns on both sides, so any top register clocked after the partition's registers broke ``ret_data`` hold, and the budgets of 2.5 ns (func) and 16 ns (shift) on the partition's chain ends left nothing for the top's wire to its scan ports, so ``scan_out`` missed them by up to 0.71 ns in func.
+     - moderate
+     - The budgets are derived by mode in the specification, section Partition budgets, with 0.3 ns of input hold and 0.8 ns of output hold, and 5 ns in func and 20 ns in shift for the chain ends.
+     - partition sign-off, ``make check-budgets``
+   * - D5
+     - The top's worst setup paths after routing were the correction's shift count (``entry_q`` to ``entry_shift_q``, about 30 levels in a chain of halvings) and the merged return beat from the farthest station through the correction's operand select into ``addend_q``; the timing ECO left +0.009 ns.
+     - moderate
+     - The leading one of a Q entry is found by a tree of equal depth in every bit, with the same latency. The return merge registers the merged beat, which costs one cycle on each return and brings the step to 512 cycles of 544.
+     - ``workload`` (``FIGURE step_cycles``), top setup at the clock tree and routing stages
+   * - D6
+     - Each partition's register skew read 0.42 ns in context, and its own sign-off read the same 0.42 ns (limit 0.35). The tree builder left a few leaf nets up to 0.2 ns ahead of the rest, while 98% of the registers lay within 0.26 ns.
+     - moderate
+     - After the tree, each leaf net that arrives more than 0.24 ns ahead of the latest register gets a buffer in front of its loads (``flow/clock_balance.tcl``), at both levels.
+     - ``cts_leaves.rpt`` of the tree stage, ``make check-clocks``

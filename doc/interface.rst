@@ -30,12 +30,12 @@ csr_ack         out   1      north  clk_csr   acknowledge
 csr_rdata       out   32     north  clk_csr   read data, valid while csr_ack is high
 scan_en         in    1      south            scan shift enable, 0 in func
 scan_mode       in    1      south            scan mode, 0 in func
-scan_in         in    15     south  clk       chain inputs (14 is on clk_csr)
-scan_out        out   15     south  clk       chain outputs (14 is on clk_csr)
+scan_in         in    16     south  clk       chain inputs (15 is on clk_csr)
+scan_out        out   16     south  clk       chain outputs (15 is on clk_csr)
 ==============  ====  =====  =====  ========  ==================================================
 
 Chains 0 to 11 run through the partitions (chains 3p to 3p + 2 through ``u_partition``\ p).
-Chains 12 and 13 hold the top's clk flops and chain 14 its clk_csr flops.
+Chains 12 to 14 hold the top's clk flops and chain 15 its clk_csr flops.
 Every chain is shorter than 1,600 flops.
 
 Injection stream
@@ -193,7 +193,7 @@ Partition ports
 Port            Dir   Width  Use
 ==============  ====  =====  ===================================================
 clk             in    1      main clock
-rst_n           in    1      reset from the top's synchroniser, active low
+rst_n           in    1      reset from the top's reset register beside the pin, active low
 partition_id    in    2      tied at the top to the instance number
 bcast_valid     in    1      command valid
 bcast_command   in    4      op code (specification, section Partition commands)

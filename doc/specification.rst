@@ -285,6 +285,7 @@ Cycle table
 
 Edges are counted from the edge that samples the strobe (edge 0) for a step with two events and the pipeline lengths that ``nsu_pkg`` sets.
 A command is listed at the edge that loads it into the step control's command register, and at the partitions it is sampled ``BROADCAST_LATENCY`` (2) edges later.
+The beat that answers a PULL leaves the return merge ``RETURN_LATENCY`` (6) edges after the PULL's command register: the broadcast, ``PULL_LATENCY`` in the partition, the return station and the merge register.
 
 ==============================  ==================================================  ======  =====
 Phase                           Counted as                                          Cycles  Edge
@@ -297,34 +298,35 @@ GATHER                          command register                                
 Broadcast                       station, partition input register                        2      8
 Gather in the lanes             ``GATHER_CYCLES``                                       11     19
 Rows a0, b0, a1, b1             one PULL per cycle                                       3     22
-Row b1 back                     ``PULL_LATENCY``, return station                         3     25
-Row input                       correction input register                                1     26
-M                               last sum, then its registered copy                       2     28
-det                             second product accumulated into the first                6     34
-Check and dm                    magnitude, leading one, two shift stages, check          5     39
-Reciprocal                      ``RECIPROCAL_CYCLES``                                   24     63
-Q00, Q01, Q11                   three products, one per cycle                            6     69
-Entries of Q                    entry register, shift, then mantissa and exponent        3     72
-INVERSE                         two beats                                                2     74
-Broadcast                       station, partition input register                        2     76
-Row scaling                     ``SCALING_CYCLES``                                      16     92
-Sweep                           31 x ``COLUMN_SPACING``                                248    340
-Sweep drain                     ``SWEEP_DRAIN``                                         12    352
-SWAP to the first CURRENT       ``SWAP_CYCLES``                                          1    353
-Solve                           31 x ``CURRENT_SPACING``                               124    477
-Solve drain                     ``SOLVE_DRAIN``                                          8    485
-Voltage scaling                 ``SCALE_CYCLES``                                         5    490
-Voltage PULLs                   15 more, one per cycle                                  15    505
-Last pair back                  ``PULL_LATENCY``, return station                         3    508
-East output register            ``volt_valid``, ``volt_data``                            1    509
-Receiver                        edge that samples the last beat                          1    510
+Row b1 back                     ``RETURN_LATENCY`` - ``BROADCAST_LATENCY``               4     26
+Row input                       correction input register                                1     27
+M                               last sum, then its registered copy                       2     29
+det                             second product accumulated into the first                6     35
+Check and dm                    magnitude, leading one, two shift stages, check          5     40
+Reciprocal                      ``RECIPROCAL_CYCLES``                                   24     64
+Q00, Q01, Q11                   three products, one per cycle                            6     70
+Entries of Q                    entry register, shift, then mantissa and exponent        3     73
+INVERSE                         two beats                                                2     75
+Broadcast                       station, partition input register                        2     77
+Row scaling                     ``SCALING_CYCLES``                                      16     93
+Sweep                           31 x ``COLUMN_SPACING``                                248    341
+Sweep drain                     ``SWEEP_DRAIN``                                         12    353
+SWAP to the first CURRENT       ``SWAP_CYCLES``                                          1    354
+Solve                           31 x ``CURRENT_SPACING``                               124    478
+Solve drain                     ``SOLVE_DRAIN``                                          8    486
+Voltage scaling                 ``SCALE_CYCLES``                                         5    491
+Voltage PULLs                   15 more, one per cycle                                  15    506
+Last pair back                  ``RETURN_LATENCY`` - ``BROADCAST_LATENCY``               4    510
+East output register            ``volt_valid``, ``volt_data``                            1    511
+Receiver                        edge that samples the last beat                          1    512
 ==============================  ==================================================  ======  =====
 
-The step takes 510 cycles against 544, a margin of 34.
-The row PULLs for the column SRAM leave at edges 21 to 52 and their rows are in the column SRAM by edge 59, long before the sweep reads them.
-A step with one event takes the same 510 cycles, and a step without events takes 162.
+The step takes 512 cycles against 544, a margin of 32.
+The merge register after the four return stations was added after RTL freeze (design review D5): without it the merged beat ran from the farthest station across the spine and through the correction's operand select in one cycle, the top's worst path after its first routing.
+The row PULLs for the column SRAM leave at edges 21 to 52 and their rows are in the column SRAM by edge 60, long before the sweep reads them.
+A step with one event takes the same 512 cycles, and a step without events takes 163.
 Another register station would cost 4 cycles on the broadcast path (GATHER, the row PULLs, INVERSE and the voltage PULLs) and 2 on the return path.
-The testbench's workload run prints ``FIGURE step_cycles 510``.
+The testbench's workload run prints ``FIGURE step_cycles 512``.
 
 Errors and special cases
 ------------------------
@@ -375,7 +377,11 @@ Resets
 
 Both resets are active low and asserted asynchronously.
 Each domain releases its own reset through a two-stage reset synchroniser.
-In scan mode the synchronisers are bypassed and the resets are held inactive, so shift never resets a flop.
+In the clk domain the synchronised reset clears the top's registers and four reset registers, one beside each partition's ``rst_n`` pin.
+A reset register is cleared asynchronously with the top and released at the next clk edge, and it drives the partition's own reset tree.
+A partition therefore leaves reset one cycle after the top's registers, and the reset crosses the spine as a signal with a whole cycle of its own instead of ahead of the partition's tree.
+The top sends its first broadcast no earlier than the cycle in which it leaves reset, and a broadcast reaches a partition's input registers two edges later, so a partition never misses a command to its reset.
+In scan mode the synchronisers and the reset registers are bypassed and the resets are held inactive, so shift never resets a flop.
 
 =============  ========================================================  ==============================
 Reset          Clears                                                    Minimum assertion
@@ -450,7 +456,21 @@ Clocks
 ``clk`` enters on the west edge at the middle of the spine, and ``clk_csr`` on the north edge.
 Inside the partition each lane SRAM's clock pin is driven from its own early branch ahead of the registers around it, which meets the macros' input hold and gives the read path that time.
 The top's SRAMs get such branches too.
-The top's tree treats each partition clock pin as a sink with the insertion delay of the partition's timing view.
+
+The top's tree is built in two parts.
+A trunk of clock buffers runs from the ``clk`` pin along the middle of the spine to a point halfway between the two columns of partition clock pins, and splits there into equal west and east arms.
+Each arm ends between a pair of facing partitions and feeds a buffer beside each of their clock pins, so the four pins are reached through matched wire and buffers.
+The buffer beside a pin drives only that pin, so the edge that reaches the partition's tree does not depend on the trunk's wires or on the partition's place.
+Each clock gate is first moved to the centre of the registers that it clocks, since the placer puts it beside its enable logic.
+The top's registers and clock gates are then shared out into eight bands of the spine by x, each 340 um long.
+A binary tree of matched branches along the middle of the spine, rooted at its centre, drives one buffer in the middle of each band.
+Under each band buffer, each clock gate and the ``clk_csr`` pin, a tree of buffers splits the loads by location into groups of at most eight, the kit's fanout limit, with a buffer at the centre of each group.
+The tree builder was not used for these trees: given the band and gate nets to build, it stopped with a segmentation fault while balancing their latencies.
+The band tree's root is fed from the middle of the trunk through as many buffers as bring the mean latency of the top's registers to that of the partitions' registers, the partition clock pin's latency plus the partition's own mean insertion delay.
+A gated register arrives up to 1.3 ns after a free one in the same band, so every leaf net that arrives more than 0.3 ns ahead of the latest register is then given buffers in front of its registers, one more in each round.
+The partition's tree comes from the tree builder, and the partition balances its leaves in the same way with a window of 0.24 ns.
+The SRAM branches take their taps from the trunk and the top's tree as before.
+The tree stage measures the clock slew of every tree pin at the typical corner, where the sign-off judges it against 150 ps, and mends a net over the limit before the balance.
 
 The sign-off command judges skew only at port registers, so the flat layout is held to these targets at every corner and mode:
 
@@ -464,17 +484,72 @@ mean latency of all registers, from the clock port      4.0 ns
 SRAM clock pins ahead of their registers, slow corner  0.5 to 0.9 ns
 =====================================================  ==========
 
-The SDC sets no limit on clock-path slew, so clock slew is reported and not judged.
+The SDC sets no limit on clock-path slew, so clock slew is reported by the project's clock check and judged by the sign-off.
 Clock gates come only from ``nsu_clock_gate``, with their test enable on ``scan_en``.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+A port budget counts from the mean clock arrival at the partition's registers.
+Every partition input and output is registered at its pins, and the top's registers opposite the pin group are clocked within 0.3 ns of that arrival (section Clocks).
+A path across the boundary is then one register, the wire across the spine edge and one register input, about 1 ns in the farthest of the four placements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 14 42
+
+   * - Ports
+     - Mode
+     - Input (min, max)
+     - Output (min, max)
+     - Derivation
+   * - ``bcast_*``, ``partition_id``, ``rst_n``
+     - both
+     - -0.3, 2.5 ns
+     -
+     - the top launches up to 0.3 ns early, and 2.5 ns leaves the rest of the period inside
+   * - ``ret_*``
+     - both
+     -
+     - -0.8, 2.5 ns
+     - the top captures up to 0.3 ns late, and the derates put 0.4 ns between the early and the late arrival of 4 ns of latency, so each output holds for 0.8 ns with the hold uncertainty
+   * - ``scan_en``
+     - func
+     - 0, 2.5 ns
+     -
+     - held at 0 in func, so no path is timed from it
+   * - ``scan_in``
+     - func
+     - 0, 5 ns
+     -
+     - static in func, 1 ns outside the die and up to 4 ns across the spine
+   * - ``scan_out``
+     - func
+     -
+     - 0, 5 ns
+     - as ``scan_in``, in the other direction
+   * - ``scan_in``
+     - shift
+     - 0, 20 ns
+     -
+     - 16 ns outside the die and up to 4 ns across the spine, of the 40 ns cycle
+   * - ``scan_out``
+     - shift
+     -
+     - 0, 20 ns
+     - as ``scan_in``, in the other direction
+
+A negative minimum input delay means that the input may change that long before the partition's mean clock arrival, and a negative minimum output delay that the output must hold that long after it.
+``rst_n`` comes from the reset register beside the pin (section Resets), so its recovery at the partition's registers has the partition's 3 ns reset tree and a whole cycle.
+``scripts/check_budgets.sh`` times each budget in all four placed contexts at both corners and modes.
 
 Scan
 ~~~~
 
 Every flop is a scan flop.
-Each partition has three chains of about 1,144 flops, and the top two on ``clk`` and one on ``clk_csr`` (79 flops), 15 in all.
-The top holds 3,673 flops on ``clk``, more than its two ``clk`` chains may take, so its flops are shared out with no new port.
-About 100 of them, the ones nearest to each partition scan input, are stitched ahead of each of the twelve partition chains, and the top's own ``clk`` chains take the rest.
-Every ``clk`` chain then holds about 1,243 flops.
+Each partition has three chains of about 1,144 flops, and each of the twelve partition chains has a top scan port of its own (``scan_in`` and ``scan_out`` 0 to 11), wired straight to the partition's pins.
+The top's 3,673 flops on ``clk`` are stitched into three chains of about 1,224 flops (ports 12 to 14), and its 79 flops on ``clk_csr`` into one (port 15), 16 chains in all.
+Nothing is stitched ahead of a partition chain, so the partition's scan pins in the top's netlist are exactly those of its RTL.
 No chain crosses a clock domain or ends on a synchroniser's first stage.
 ``scan_mode`` holds both reset synchronisers released, and ``scan_en`` opens every clock gate.
 
@@ -497,13 +572,17 @@ overrun         a stalled current source that forces an overrun, and a wrong col
 precision       the two cases of section Accuracy
 abort           a load right after a strobe, in front of the step's currents
 csr             register traffic during steps, staged, held and refused descriptor writes, STATUS clears
-reset_main      rst_n alone during a step, a load and every phase of a register transfer
-reset_csr       rst_csr_n alone in every phase of a transfer, both resets together from random traffic
+reset_main      rst_n alone during a step, a load, every phase of a register transfer and random traffic, and
+                between a lane's saturating sweep and the voltage PULLs that report it
+reset_csr       rst_csr_n alone in every phase of a transfer and in random traffic, both resets together at
+                their own minimum lengths in every phase of a transfer and from random traffic
 strobes         zero-event steps back to back, strobes during a load, RUN cleared during a step
 ==============  ======================================================================================
 
 Each run reads the vectors, checks every beat at the cycle it is sampled, and ends in BENCH PASS.
 Every run also checks that ``inj_ready``, ``volt_valid`` and ``csr_ack`` are low while their domain is in reset.
+The power-up reset holds both resets for their minimum lengths from a random start state, and after every reset of the clk domain a load is offered in the first cycle after it and a strobe is held over the second and third edges, of which only the third may be sampled.
+The partitions' release one cycle after the top cannot be seen at the ports, since the first broadcast reaches a partition three edges after it leaves reset, so a lost or stuck partition reset is caught but a release one cycle late is not.
 
 The project's own checks are ``scripts/check_lanes1.sh`` (the whole top at LANES = 1 against the same vectors, step bound 928 cycles) and ``scripts/check_reset_x.sh`` (a four-state Icarus simulation in which no control output is unknown after either reset).
 Each was seen to fail on its planted fault in tests/cases.

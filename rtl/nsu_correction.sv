@@ -116,19 +116,32 @@ module nsu_correction
     logic [7:0]        entry_exponent;
     logic [95:0]       inverse_q;             // Q11, Q01, Q00
 
-    // Position of the highest one, found by halving. Each step clears the half it leaves, so the next is narrower.
+    // Position of the highest one, 0 for no one. A balanced tree merges neighbouring groups, the upper one
+    // winning if it holds a one, so no path is more than five multiplexers and an OR tree deep.
     function automatic logic [5:0] top_bit(input logic [63:0] value);
-        logic [63:0] remaining;
-        remaining = value;
-        top_bit = '0;
-        for (int level = 5; level >= 0; level--) begin
-            if ((remaining >> (1 << level)) != '0) begin
-                top_bit[level] = 1'b1;
-                remaining = remaining >> (1 << level);
-            end else begin
-                remaining = remaining & ((64'd1 << (1 << level)) - 64'd1);
+        logic       any [6][32];                // group i of 2^(level + 1) bits holds a one
+        logic [5:0] position [6][32];           // its highest one within the group
+        for (int level = 0; level < 6; level++) begin
+            for (int i = 0; i < 32; i++) begin
+                any[level][i] = 1'b0;
+                position[level][i] = '0;
             end
         end
+        for (int i = 0; i < 32; i++) begin
+            any[0][i] = value[2 * i + 1] | value[2 * i];
+            position[0][i] = 6'(value[2 * i + 1]);
+        end
+        for (int level = 1; level < 6; level++) begin
+            for (int i = 0; i < (32 >> level); i++) begin
+                any[level][i] = any[level - 1][2 * i + 1] | any[level - 1][2 * i];
+                if (any[level - 1][2 * i + 1]) begin
+                    position[level][i] = position[level - 1][2 * i + 1] | (6'd1 << level);
+                end else begin
+                    position[level][i] = position[level - 1][2 * i];
+                end
+            end
+        end
+        top_bit = position[5][0];
     endfunction
 
     // Carry-save adder bits

@@ -33,9 +33,10 @@ package nsu_pkg;
   localparam int LOAD_DRAIN = 1;                 // last LOAD to any read of the lane SRAM
 
   // TOP PIPELINE LENGTHS
-  // Edges from the step control's command register to the partition pins and back to the return stations.
+  // Edges from the step control's command register to the partition pins and back to the return merge.
   localparam int BROADCAST_LATENCY = 2;          // station opposite the partition, partition input register
   localparam int PULL_ROUND_TRIP = BROADCAST_LATENCY + PULL_LATENCY + 1;   // and the return station
+  localparam int RETURN_LATENCY = PULL_ROUND_TRIP + 1;    // and the merge register, to the routed beat
   localparam int DESCRIPTOR_READ_LATENCY = 2;    // step read to its data, as in the descriptor store
   localparam int COLUMN_READ_LATENCY = 3;        // request register, SRAM, read data register
   localparam int MULTIPLIER_STAGES = 3;          // operands, carry-save, product

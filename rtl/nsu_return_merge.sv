@@ -1,4 +1,4 @@
-// Return register stations, the merge of the four return buses and the routing of returned beats.
+// Return register stations, the registered merge of the four return buses and the routing of returned beats.
 module nsu_return_merge
     import nsu_pkg::*;
 (
@@ -24,8 +24,10 @@ module nsu_return_merge
     output logic                        saturated        // pulse, a lane flag came back
 );
 
-    logic [PULL_ROUND_TRIP-1:0][1:0] tag_kind_q;
-    logic [PULL_ROUND_TRIP-1:0][4:0] tag_address_q;
+    localparam int TAG_STAGES = RETURN_LATENCY - 1;    // the merge register is the last stage
+
+    logic [TAG_STAGES-1:0][1:0]      tag_kind_q;
+    logic [TAG_STAGES-1:0][4:0]      tag_address_q;
     logic [1:0]                      tag_kind;
     logic [4:0]                      tag_address;
 
@@ -37,20 +39,28 @@ module nsu_return_merge
     logic [63:0]                     merged_data;
     logic [1:0]                      merged_flags;
 
+    logic                            merge_clk;
+    logic [63:0]                     merged_data_q;
+    logic [4:0]                      merged_address_q;
+    logic                            matrix_row_q;
+    logic                            column_write_q;
+    logic                            voltage_valid_q;
+
     // TAGS
-    // A PULL is answered a fixed number of cycles after it leaves the command register, so its tag follows it here
+    // A PULL is answered a fixed number of cycles after it leaves the command register, so its tag follows it
+    // to the stations and enters the merge register with its beat
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_kind_q <= '0;
             tag_address_q <= '0;
         end else begin
-            tag_kind_q <= {tag_kind_q[PULL_ROUND_TRIP-2:0], command_valid ? pull_kind : PULL_NONE};
-            tag_address_q <= {tag_address_q[PULL_ROUND_TRIP-2:0], pull_address};
+            tag_kind_q <= {tag_kind_q[TAG_STAGES-2:0], command_valid ? pull_kind : PULL_NONE};
+            tag_address_q <= {tag_address_q[TAG_STAGES-2:0], pull_address};
         end
     end
 
-    assign tag_kind = tag_kind_q[PULL_ROUND_TRIP-1];
-    assign tag_address = tag_address_q[PULL_ROUND_TRIP-1];
+    assign tag_kind = tag_kind_q[TAG_STAGES-1];
+    assign tag_address = tag_address_q[TAG_STAGES-1];
 
     // STATIONS
     for (genvar p = 0; p < PARTITIONS; p++) begin : gen_station
@@ -102,20 +112,46 @@ module nsu_return_merge
         end
     end
 
+    // MERGE REGISTER
+    // The merged beat is registered with its decoded tag, so that the path from the farthest station ends
+    // here and not in the correction's operand select or the clock gates of the beat's users
+    nsu_clock_gate u_merge_gate (
+        .clk         (clk),
+        .enable      (merged_valid),
+        .scan_enable (scan_en),
+        .gated_clk   (merge_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            matrix_row_q <= 1'b0;
+            column_write_q <= 1'b0;
+            voltage_valid_q <= 1'b0;
             saturated <= 1'b0;
         end else begin
+            matrix_row_q <= merged_valid && (tag_kind == PULL_MATRIX_ROW);
+            column_write_q <= merged_valid && (tag_kind == PULL_COLUMN_ROW);
+            voltage_valid_q <= merged_valid && (tag_kind == PULL_VOLTAGE);
             saturated <= merged_valid & |merged_flags;
         end
     end
 
+    always_ff @(posedge merge_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            merged_data_q <= '0;
+            merged_address_q <= '0;
+        end else begin
+            merged_data_q <= merged_data;
+            merged_address_q <= tag_address;
+        end
+    end
+
     // ROUTING
-    assign return_data = merged_data;
-    assign matrix_row = merged_valid && (tag_kind == PULL_MATRIX_ROW);
-    assign matrix_row_slot = tag_address[1:0];
-    assign column_write = merged_valid && (tag_kind == PULL_COLUMN_ROW);
-    assign column_write_address = tag_address;
-    assign voltage_valid = merged_valid && (tag_kind == PULL_VOLTAGE);
+    assign return_data = merged_data_q;
+    assign matrix_row = matrix_row_q;
+    assign matrix_row_slot = merged_address_q[1:0];
+    assign column_write = column_write_q;
+    assign column_write_address = merged_address_q;
+    assign voltage_valid = voltage_valid_q;
 
 endmodule

@@ -27,11 +27,12 @@ module nsu_top
 
     input  logic        scan_en,
     input  logic        scan_mode,
-    input  logic [14:0] scan_in,
-    output logic [14:0] scan_out
+    input  logic [15:0] scan_in,
+    output logic [15:0] scan_out
 );
 
     logic                        rst_sync_n;
+    logic [PARTITIONS-1:0]       partition_rst_n;
     logic                        rst_csr_sync_n;
 
     logic                        desc_access_valid;
@@ -126,6 +127,17 @@ module nsu_top
         .scan_mode  (scan_mode),
         .rst_sync_n (rst_csr_sync_n)
     );
+
+    // A reset register beside each partition's pin releases it one cycle after the top, so that the
+    // released reset crosses the spine in a cycle of its own and then has a whole cycle for the partition's tree
+    for (genvar p = 0; p < PARTITIONS; p++) begin : gen_partition_reset
+        nsu_reset_register u_reset_register (
+            .clk       (clk),
+            .rst_n     (rst_sync_n),
+            .scan_mode (scan_mode),
+            .rst_out_n (partition_rst_n[p])
+        );
+    end
 
     // REGISTER PORT
     assign flag_set = {aborted, refused, lane_saturated | correction_saturated, singular, index_error, overrun, deferred};
@@ -298,7 +310,7 @@ module nsu_top
     // PARTITIONS
     nsu_partition u_partition0 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (partition_rst_n[0]),
         .partition_id  (2'd0),
         .bcast_valid   (bcast_valid[0]),
         .bcast_command (bcast_command[0]),
@@ -314,7 +326,7 @@ module nsu_top
 
     nsu_partition u_partition1 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (partition_rst_n[1]),
         .partition_id  (2'd1),
         .bcast_valid   (bcast_valid[1]),
         .bcast_command (bcast_command[1]),
@@ -330,7 +342,7 @@ module nsu_top
 
     nsu_partition u_partition2 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (partition_rst_n[2]),
         .partition_id  (2'd2),
         .bcast_valid   (bcast_valid[2]),
         .bcast_command (bcast_command[2]),
@@ -346,7 +358,7 @@ module nsu_top
 
     nsu_partition u_partition3 (
         .clk           (clk),
-        .rst_n         (rst_sync_n),
+        .rst_n         (partition_rst_n[3]),
         .partition_id  (2'd3),
         .bcast_valid   (bcast_valid[3]),
         .bcast_command (bcast_command[3]),
@@ -361,7 +373,7 @@ module nsu_top
     );
 
     // The top's own chains are inserted by the flow
-    assign scan_out[14:12] = 3'b000;
+    assign scan_out[15:12] = 4'b0000;
 
     // RETURN PATH
     nsu_return_merge u_return_merge (

@@ -16,7 +16,7 @@ set target(nsu_partition,supply_layer) TopMetal1
 set target(nsu_partition,chains) {clk 3}
 set target(nsu_top,top_layer) TopMetal1
 set target(nsu_top,supply_layer) TopMetal2
-set target(nsu_top,chains) {clk 2 clk_csr 1}
+set target(nsu_top,chains) {clk 3 clk_csr 1}
 set target(nsu_top,partition_chains) 12
 
 set misses {}
@@ -281,6 +281,10 @@ foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b g
     if {$through_partition} {
         incr partition_chains
         set text "scan: chain $name .. $end through a partition on $clock, $length top and $inner_registers partition registers"
+        # A top register ahead of a partition chain rewires the partition's scan pin away from the RTL
+        if {$length > 0} {
+            miss "$text, the target is no top register on a partition chain"
+        }
     } else {
         dict lappend chains $clock $length
         set text "scan: chain $name .. $end on $clock, $length registers"

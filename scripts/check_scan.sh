@@ -3,8 +3,8 @@ set -euo pipefail
 
 usage() {
     echo "usage: scripts/check_scan.sh --level partition|top [--fault NAME] [--netlist FILE.v|FILE.odb]" >&2
-    echo "       [--partition-netlist FILE.v] [--partition-chains FILE] [--top-chains FILE] [--top-prefixes FILE|none]" >&2
-    echo "faults: skip_flop tie_scd wrong_length bad_report wrong_prefix (top)" >&2
+    echo "       [--partition-netlist FILE.v] [--partition-chains FILE] [--top-chains FILE]" >&2
+    echo "faults: skip_flop tie_scd wrong_length bad_report" >&2
     exit 2
 }
 
@@ -20,7 +20,6 @@ netlist=""
 partition_netlist=build/nsu_partition/final.v
 partition_chains=build/nsu_partition/scan_chains.rpt
 top_chains=build/nsu_top/scan_chains.rpt
-top_prefixes=build/nsu_top/scan_chains_prefixes.rpt
 while [ $# -gt 0 ]; do
     [ $# -ge 2 ] || usage
     case $1 in
@@ -30,7 +29,6 @@ while [ $# -gt 0 ]; do
         --partition-netlist) partition_netlist=$(realpath -m "$2") ;;
         --partition-chains) partition_chains=$(realpath -m "$2") ;;
         --top-chains) top_chains=$(realpath -m "$2") ;;
-        --top-prefixes) if [ "$2" = none ]; then top_prefixes=none; else top_prefixes=$(realpath -m "$2"); fi ;;
         *) usage ;;
     esac
     shift 2
@@ -44,7 +42,7 @@ case $level in
     *) usage ;;
 esac
 case $fault in
-    ""|skip_flop|tie_scd|wrong_length|bad_report|wrong_prefix) ;;
+    ""|skip_flop|tie_scd|wrong_length|bad_report) ;;
     *) usage ;;
 esac
 # The top's final layout is the one after its timing ECO
@@ -69,7 +67,6 @@ case_sdc=constraints/$design.shift.case.sdc
 required="$netlist $partition_chains $case_sdc $liberty $clock_gate"
 if [ $level = top ]; then
     required="$required $partition_netlist $top_chains"
-    [ "$top_prefixes" = none ] || required="$required $top_prefixes"
 fi
 for file in $required; do
     [ -s "$file" ] || stop "missing or empty input $file"
@@ -104,7 +101,7 @@ fi
 prepare=(python3 scripts/scan_flush.py prepare --level $level --out "$out" --netlist "$netlist"
     --partition-chains "$partition_chains" --case-sdc "$case_sdc" --srams "$srams" --cells "$cells" "$clock_gate")
 if [ $level = top ]; then
-    prepare+=(--partition-netlist "$partition_netlist" --top-chains "$top_chains" --top-prefixes "$top_prefixes")
+    prepare+=(--partition-netlist "$partition_netlist" --top-chains "$top_chains")
 fi
 if [ -n "$fault" ]; then
     prepare+=(--fault "$fault")

@@ -14,7 +14,7 @@ DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s*(?:\[\s*(-?\d+)\s*:\s
 RESET = re.compile(r"^rst\w*_n$")
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
-FAULTS = ("skip_flop", "tie_scd", "wrong_length", "bad_report", "wrong_prefix")
+FAULTS = ("skip_flop", "tie_scd", "wrong_length", "bad_report")
 TRACE_STEPS = 20000
 
 
@@ -42,30 +42,6 @@ def read_chains(path):
         if len(set(names)) != len(names):
             raise CheckError(f"{path} names a {key} port twice")
     return chains
-
-
-PREFIX_LINE = re.compile(r"^(scan_in\[\d+\])\s+(u_partition\d+)/(scan_in\[\d+\])\s+(\S+)\s+(\d+)\s+(\S+) \.\. (\S+)$")
-
-
-# Top registers that the flow stitched ahead of a partition chain: the top's scan_in port, the partition pin
-# and the count. "none" stands for a layout whose flow stitched none.
-def read_prefixes(path):
-    if path == "none":
-        return {}
-    prefixes = {}
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if not line.strip():
-            continue
-        match = PREFIX_LINE.match(line.strip())
-        if not match:
-            raise CheckError(f"{path} line {number} does not parse: {line.strip()!r}")
-        scan_in, copy, pin, clock, count, first, last = match.groups()
-        if scan_in in prefixes:
-            raise CheckError(f"{path} names {scan_in} twice")
-        prefixes[scan_in] = {"copy": copy, "pin": pin, "count": int(count)}
-    if not prefixes:
-        raise CheckError(f"{path} lists no prefixes")
-    return prefixes
 
 
 def bit_index(name):
@@ -310,7 +286,7 @@ def check_chain_ends(connectivity, chains, report, netlist):
 # on from that copy's scan_out pin to a scan_out port. Its expected length is the partition's report length
 # for that pin plus every scan register met on the top's nets along the way (none when the top adds only
 # port buffers). Chains on the top's own registers take their length from the top's report.
-def top_chains(connectivity, module, top_report, partition_report, prefixes):
+def top_chains(connectivity, module, top_report, partition_report):
     partition_lengths = {chain["scan_in"]: chain for chain in partition_report}
     listed = {chain["scan_in"]: chain for chain in top_report}
     chains = []
@@ -366,18 +342,15 @@ def top_chains(connectivity, module, top_report, partition_report, prefixes):
             raise CheckError(f"top chain from {scan_in} does not end within {TRACE_STEPS} steps")
         if not passed:
             raise CheckError(f"{scan_in} is on no chain of the top's report and passes no partition")
-        expected_prefix = prefixes.get(scan_in, {"count": 0})
-        if "pin" in expected_prefix and passed[0] != f"{expected_prefix['copy']} {expected_prefix['pin']}":
-            raise CheckError(f"{scan_in} enters {passed[0]}, while the prefix report names "
-                             f"{expected_prefix['copy']} {expected_prefix['pin']}")
-        if registers != expected_prefix["count"]:
-            raise CheckError(f"top chain from {scan_in} meets {registers} scan registers on the top's nets, while the "
-                             f"prefix report lists {expected_prefix['count']}")
+        # Each partition chain has a top port of its own, so no top register may stand on it
+        if registers:
+            raise CheckError(f"top chain from {scan_in} meets {registers} scan registers on the top's nets, "
+                             f"while a partition chain holds none")
         if inversions % 2:
             raise CheckError(f"top chain from {scan_in} passes an odd number of inverters on the top's nets")
         chains.append({"scan_in": scan_in, "scan_out": pin, "clock": clock, "length": length + registers,
-                       "expected": length + expected_prefix["count"],
-                       "origin": f"partition report ({' and '.join(passed)}) plus {expected_prefix['count']} from the prefix report",
+                       "expected": length,
+                       "origin": f"partition report ({' and '.join(passed)})",
                        "first": "", "last": ""})
     outputs = [chain["scan_out"] for chain in chains]
     if len(set(outputs)) != len(outputs):
@@ -443,21 +416,6 @@ def apply_report_fault(fault, path, out):
         print(f"fault bad_report: an unparsable line is added to {copy}")
     copy.write_text("\n".join(lines) + "\n")
     return copy
-
-
-def apply_prefix_fault(path, out):
-    if path in (None, "none"):
-        raise CheckError("fault wrong_prefix needs a prefix report")
-    lines = Path(path).read_text().splitlines()
-    match = PREFIX_LINE.match(lines[0].strip())
-    if not match:
-        raise CheckError(f"{path} line 1 does not parse: {lines[0]!r}")
-    count = int(match.group(5))
-    lines[0] = re.sub(rf"(\s){count}(\s)", rf"\g<1>{count + 1:>{len(match.group(5))}}\g<2>", lines[0], count=1)
-    copy = out / f"fault_{Path(path).name}"
-    copy.write_text("\n".join(lines) + "\n")
-    print(f"fault wrong_prefix: {match.group(1)} is given {count + 1} top registers in {copy}")
-    return str(copy)
 
 
 # SRAM outputs change at random on every clock edge, so that any path from them into a chain is seen
@@ -661,16 +619,7 @@ def prepare(arguments):
             chain["origin"] = "partition report"
             chains.append(chain)
     else:
-        if not arguments.top_prefixes:
-            raise CheckError("the top needs --top-prefixes, a report or none")
-        prefix_report = arguments.top_prefixes
-        if fault == "wrong_prefix":
-            prefix_report = apply_prefix_fault(prefix_report, out)
-        prefixes = read_prefixes(prefix_report)
-        unknown = set(prefixes) - {f"scan_in[{index}]" for index in range(12)}
-        if unknown:
-            raise CheckError(f"the prefix report names ports that carry no partition chain: {', '.join(sorted(unknown))}")
-        chains = top_chains(connectivity, module, top_chain_list, partition_chains, prefixes)
+        chains = top_chains(connectivity, module, top_chain_list, partition_chains)
 
     if fault in ("skip_flop", "tie_scd"):
         listed = partition_chains if level == "partition" else top_chain_list
@@ -743,7 +692,6 @@ def main():
     setup.add_argument("--partition-netlist")
     setup.add_argument("--partition-chains", required=True)
     setup.add_argument("--top-chains")
-    setup.add_argument("--top-prefixes")
     setup.add_argument("--case-sdc", required=True)
     setup.add_argument("--cells", nargs="+", required=True)
     setup.add_argument("--srams", required=True)

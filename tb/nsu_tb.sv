@@ -4,6 +4,7 @@ module nsu_tb;
 
   localparam int MAX_STEPS = 256;
   localparam int STEP_LIMIT = 544;
+  localparam int SOLVE_RESET_CYCLES = 420;            // from a strobe, after the sweep and before the voltage PULLs
   localparam real CSR_PERIOD = 40.0;
   localparam real CSR_PHASE = 13.373;                 // keeps clk_csr edges off the clk grid
 
@@ -66,8 +67,8 @@ module nsu_tb;
   logic [31:0] csr_rdata;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [14:0] scan_in = '0;
-  logic [14:0] scan_out;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
 
   nsu_top dut (
     .clk(clk),
@@ -681,15 +682,19 @@ module nsu_tb;
       main_reset_minimum = larger(4.0 * period_ns, 3.0 * CSR_PERIOD);
       csr_reset_minimum = larger(4.0 * CSR_PERIOD, 3.0 * period_ns);
       // Both resets fall only after three clk_csr cycles, so the reset synchronisers hold ones and every flop sees
-      // the edge of its reset, whatever state the design starts in.
+      // the edge of its reset, whatever state the design starts in. Each is then held for its minimum length.
       #(3.0 * CSR_PERIOD + 1.001);
+      pulse_both_resets();
+      repeat (10) @(posedge clk);
+    endtask
+
+    static task automatic pulse_both_resets();
       assert_main_reset();
       assert_csr_reset();
-      #(200.0);
-      rst_csr_n = 1'b1;
-      #(3.3);
-      rst_n = 1'b1;
-      repeat (10) @(posedge clk);
+      fork
+        #(main_reset_minimum) rst_n = 1'b1;
+        #(csr_reset_minimum) rst_csr_n = 1'b1;
+      join
     endtask
 
     // SETUP
@@ -1150,25 +1155,109 @@ module nsu_tb;
       return -1;
     endfunction
 
-    // Holds rst_n low from now for length, and restarts the stream with a load more than a cycle before the release,
-    // so a beat is offered in the first cycle after the reset.
-    static task automatic pulse_main_reset(real length, bit both, int blocks, output int load_end);
+    // The top is still in reset at the second clk edge after rst_n rises and samples its ports from the third. Of a
+    // strobe held over both edges only the third edge counts, and with RUN clear the strobe is dropped and its block
+    // discarded.
+    static task automatic strobe_at_release();
+      @(posedge clk);
+      @(negedge clk);
+      strobe_records.push_back('{-1, 1'b0, 1'b0, 1'b0, '0});
+      strobe_records.push_back('{-1, 1'b0, 1'b0, 1'b0, '0});
+      gate_state = {$urandom, $urandom};
+      gate_strobe = 1'b1;
+      repeat (2) @(negedge clk);
+      gate_strobe = 1'b0;
+      gate_state = {$urandom, $urandom};
+    endtask
+
+    // Holds rst_n low from now for its minimum length, and rst_csr_n too for csr_length unless that is 0. The stream
+    // restarts with a load more than a cycle before the release, so a beat is offered in the first cycle after the
+    // reset, and the partitions take the first LOAD as early as the ports allow. A strobe meets the release and the
+    // junk block behind the load is the one it claims.
+    static task automatic pulse_main_reset(real csr_length, int blocks, output int load_end);
       real start;
       start = $realtime;
       assert_main_reset();
-      if (both)
+      if (csr_length > 0.0) begin
         assert_csr_reset();
-      #(length - 2.5 * period_ns);
+        fork
+          #(csr_length) rst_csr_n = 1'b1;
+        join_none
+      end
+      #(main_reset_minimum - 2.5 * period_ns);
       @(negedge clk);
       ignore_beats = 1'b0;
+      stream_bubble_percent = 0;
       load_end = push_load();
       stream_hold.push_back(load_end - 8);
+      push_junk_block();
       if (blocks > 0)
         push_step_blocks(0, blocks - 1);
-      #(start + length - $realtime);
+      #(start + main_reset_minimum - $realtime);
       rst_n = 1'b1;
-      if (both)
-        rst_csr_n = 1'b1;
+      fork
+        strobe_at_release();
+      join_none
+    endtask
+
+    // RANDOM TRAFFIC
+
+    // Junk blocks, perhaps a load, strobes at random gaps and register transfers, with the beats left unchecked.
+    // Register writes go to STATUS through STEPS when writes is set, and otherwise only to STATUS, so that a reset of
+    // either domain alone leaves every register with a value the bench knows.
+    static task automatic start_random_traffic(bit writes);
+      ignore_beats = 1'b1;
+      stream_bubble_percent = 20;
+      @(negedge clk);
+      for (int b = 0; b < 6; b++)
+        push_junk_block();
+      if ($urandom_range(1) == 1)
+        void'(push_load());
+      for (int b = 0; b < 4; b++)
+        push_junk_block();
+      random_traffic = 1'b1;
+      fork
+        random_strobes();
+        random_transfers(writes);
+      join_none
+    endtask
+
+    static task automatic random_strobes();
+      int gap;
+      while (random_traffic) begin
+        gap = $urandom_range(300, 1);
+        while (gap > 0 && random_traffic) begin
+          @(negedge clk);
+          gap--;
+        end
+        if (random_traffic)
+          strobe_now(-1, 1'b0, 1'b0, 1'b0, '0);
+      end
+    endtask
+
+    static task automatic random_transfers(bit writes);
+      logic [31:0] data;
+      bit completed;
+      while (random_traffic) begin
+        if (writes)
+          csr_transfer($urandom_range(1) == 1, 8'($urandom_range(ADDRESS_STATUS, ADDRESS_STEPS)), $urandom, data,
+                       completed);
+        else if ($urandom_range(3) == 0)
+          csr_transfer(1'b1, ADDRESS_STATUS, $urandom, data, completed);
+        else
+          csr_transfer(1'b0, 8'($urandom_range(ADDRESS_STEPS)), '0, data, completed);
+      end
+    endtask
+
+    // Random traffic for a random number of cycles, stopped at a random point of a clk cycle.
+    static task automatic run_random_traffic(bit writes, string what);
+      int cycles;
+      cycles = $urandom_range(3000, 200);
+      $display("%s after %0d cycles of random traffic", what, cycles);
+      start_random_traffic(writes);
+      repeat (cycles) @(negedge clk);
+      random_traffic = 1'b0;
+      #(1.234 + real'($urandom_range(3000)) / 1000.0);
     endtask
 
     // BASE goes in while the load is held short of its end, since the load's last beat copies it into STATE.
@@ -1201,7 +1290,7 @@ module nsu_tb;
       strobe_now(3, 1'b1, 1'b1, 1'b1, step_flag[3][6:0]);
       repeat (150) @(negedge clk);
       #(1.234);
-      pulse_main_reset(main_reset_minimum, 1'b0, 0, load_end);
+      pulse_main_reset(0.0, 0, load_end);
       csr_start_now = 1'b1;
       csr_expect_status('0, '0, 1'b0, "first access after a main reset in a step");
       expect_main_registers_clear("after a main reset in a step");
@@ -1213,6 +1302,17 @@ module nsu_tb;
       reload_after_reset(load_end, "load after a main reset in a step");
       if (expected_step.size() != 0)
         report_error("bench: expectations left after the main reset");
+
+      // main reset alone from a random state, with register traffic going on
+      run_random_traffic(1'b0, "main reset");
+      pulse_main_reset(0.0, 2, load_end);
+      csr_start_now = 1'b1;
+      csr_expect_status('0, '0, 1'b0, "first access after a main reset in random traffic");
+      expect_main_registers_clear("after a main reset in random traffic");
+      reload_after_reset(load_end, "load after a main reset in random traffic");
+      run_back_to_back(0, 1);
+      repeat (20) @(negedge clk);
+      check_after_step(1, "steps after a main reset in random traffic");
 
       // main reset in each clk_csr cycle of a register transfer
       measure_transfer(ADDRESS_SCALE, transfer_cycles);
@@ -1268,7 +1368,7 @@ module nsu_tb;
           #(7.001);
           if (csr_ack)
             report_error("bench: the write was acknowledged before the main reset");
-          pulse_main_reset(main_reset_minimum, 1'b0, 8, load_end);
+          pulse_main_reset(0.0, 8, load_end);
           reset_end = $realtime;
         end
       join
@@ -1290,6 +1390,22 @@ module nsu_tb;
       join
       repeat (20) @(negedge clk);
       check_after_step(7, "steps after the main resets");
+
+      // main reset between a sweep that saturates a lane and the voltage PULLs that would report the lane's flag
+      load_case("limits");
+      initial_reset();
+      configure_case(1'b1, 0, 4);
+      run_back_to_back(0, 3);
+      @(negedge clk);
+      strobe_now(4, 1'b1, 1'b1, 1'b1, step_flag[4][6:0]);
+      repeat (SOLVE_RESET_CYCLES) @(negedge clk);
+      pulse_main_reset(0.0, 1, load_end);
+      csr_start_now = 1'b1;
+      csr_expect_status('0, '0, 1'b0, "first access after a main reset in a saturating step");
+      reload_after_reset(load_end, "load after a main reset in a saturating step");
+      run_back_to_back(0, 0);
+      repeat (20) @(negedge clk);
+      check_after_step(0, "quiet step after a main reset in a saturating step");
     endtask
 
     static task automatic run_reset_csr();
@@ -1302,9 +1418,10 @@ module nsu_tb;
       logic [31:0] high_now;
       logic [31:0] low_next;
       logic [31:0] high_next;
+      logic [31:0] scale;
+      logic [4:0] value;
       bit completed;
       int load_end;
-      int random_cycles;
 
       load_case("workload");
       initial_reset();
@@ -1360,34 +1477,53 @@ module nsu_tb;
       csr_expect(ADDRESS_CONTROL, 32'h1, "CONTROL after rst_csr_n");
       check_case_end("steps through rst_csr_n");
 
-      // both resets together from a random state
-      ignore_beats = 1'b1;
-      stream_bubble_percent = 20;
-      @(negedge clk);
-      for (int b = 0; b < 6; b++)
-        push_junk_block();
-      if ($urandom_range(1) == 1)
-        void'(push_load());
-      for (int b = 0; b < 4; b++)
-        push_junk_block();
-      random_cycles = $urandom_range(3000, 200);
-      $display("both resets after %0d cycles of random traffic", random_cycles);
-      random_traffic = 1'b1;
-      fork
-        while (random_traffic) begin
-          repeat ($urandom_range(300, 1)) @(negedge clk);
-          if (random_traffic)
-            strobe_now(-1, 1'b0, 1'b0, 1'b0, '0);
-        end
-        while (random_traffic)
-          csr_transfer($urandom_range(1) == 1, 8'($urandom_range(ADDRESS_STATUS, ADDRESS_STEPS)), $urandom, data,
-                       completed);
-      join_none
-      repeat (random_cycles) @(negedge clk);
-      random_traffic = 1'b0;
-      #(1.234 + real'($urandom_range(3000)) / 1000.0);
-      pulse_main_reset(larger(main_reset_minimum, csr_reset_minimum), 1'b1, 6, load_end);
-      stream_bubble_percent = 0;
+      // rst_csr_n alone from a random state, while the clk domain goes on
+      run_random_traffic(1'b0, "rst_csr_n alone");
+      assert_csr_reset();
+      #(csr_reset_minimum);
+      rst_csr_n = 1'b1;
+      csr_start_now = 1'b1;
+      csr_expect(ADDRESS_CONTROL, 32'h1, "first access after rst_csr_n in random traffic");
+      csr_expect(ADDRESS_SCALE, {27'b0, case_scale}, "SCALE after rst_csr_n in random traffic");
+      csr_expect(ADDRESS_BASE_LO, case_base[31:0], "BASE_LO after rst_csr_n in random traffic");
+      csr_expect(ADDRESS_BASE_HI, case_base[63:32], "BASE_HI after rst_csr_n in random traffic");
+      csr_expect(ADDRESS_ENABLE_LO, case_enable[31:0], "ENABLE_LO after rst_csr_n in random traffic");
+      csr_expect(ADDRESS_ENABLE_HI, case_enable[63:32], "ENABLE_HI after rst_csr_n in random traffic");
+      csr_read_word(ADDRESS_STEPS, data);
+      if (int'(data) < step_count)
+        report_error($sformatf("STEPS reads %0d after rst_csr_n in random traffic, fewer than the %0d steps before it",
+                               data, step_count));
+
+      // both resets, each for its minimum length, at every point of a transfer
+      for (int k = 0; k <= transfer_cycles + 4; k++) begin
+        value = 5'(k + 1);
+        if (k % 2 == 1)
+          csr_write_word(ADDRESS_SCALE, {27'b0, value});
+        fork
+          csr_transfer(k % 2 == 0, ADDRESS_SCALE, {27'b0, value}, data, completed);
+          begin
+            wait_reset_point(k, transfer_cycles);
+            pulse_both_resets();
+          end
+        join
+        csr_start_now = 1'b1;
+        csr_read_word(ADDRESS_SCALE, scale);
+        if (k % 2 == 0 && !(scale == '0 || scale == {27'b0, value}))
+          report_error($sformatf("write met by both resets at point %0d left SCALE %08h, expected 0 or %08h", k, scale,
+                                 {27'b0, value}));
+        if (k % 2 == 1 && scale != '0)
+          report_error($sformatf("read met by both resets at point %0d, then SCALE reads %08h, expected 0", k, scale));
+        if (k % 2 == 1 && completed && data != {27'b0, value})
+          report_error($sformatf("read met by both resets at point %0d returned %08h, expected %08h", k, data,
+                                 {27'b0, value}));
+      end
+      csr_expect_status('0, '0, 1'b1, "after both resets in register transfers");
+
+      // both resets from a random state
+      write_base_enable_scale();
+      csr_write_word(ADDRESS_CONTROL, 32'h1);
+      run_random_traffic(1'b1, "both resets");
+      pulse_main_reset(csr_reset_minimum, 6, load_end);
       csr_start_now = 1'b1;
       csr_expect_status('0, '0, 1'b0, "first access after both resets");
       expect_main_registers_clear("after both resets");

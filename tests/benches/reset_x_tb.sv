@@ -44,8 +44,8 @@ module reset_x_tb;
   logic [31:0] csr_rdata;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [14:0] scan_in = '0;
-  logic [14:0] scan_out;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
 
   nsu_top dut (
     .clk(clk),

@@ -1,10 +1,20 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/backend.tcl
 source $flow_dir/fanout_trees.tcl
+source $flow_dir/clock_balance.tcl
 
+# The top's tree is also measured at the typical corner, where the sign-off judges clock slew
+if {$design eq "nsu_top"} {
+    set tree_corners {slow typical fast}
+} else {
+    set tree_corners $repair_corners
+}
+set loaded_corners $repair_corners
+set repair_corners $tree_corners
 open_corner_checkpoint place
+set repair_corners $loaded_corners
 read_constraints [flow_sdc_files]
-set_flow_rc $repair_corners
+set_flow_rc $tree_corners
 set_dont_use $dont_use
 set_routing_layers -signal [join $routing_layers($design) -]
 set block [ord::get_db_block]
@@ -33,12 +43,280 @@ foreach inst [$block getInsts] {
     }
 }
 
-# CLOCK TREE
-# The kit's fanout limit of 8 holds on clock nets too, hence the cluster size
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+# PARTITION CLOCK PINS
+# The partitions leave the clock net too. Given to the tree builder as sinks with their views' insertion
+# delay, they made it balance the top's registers against them with chains of delay buffers (3.7 to 4.7 ns
+# of latency against 2.2 to 2.5 ns at the partition pins). They get a trunk of their own after the tree.
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "nsu_partition"} continue
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne $clock_net} {
+        error "cts: [$inst getName] is not clocked by clk"
+    }
+    $pin disconnect
+    lappend partition_clock_pins $pin
+}
+
+# TRUNK TO THE PARTITIONS
+# A chain of buffers runs from the clock pin to the middle of the spine, halfway between the two columns of
+# partition clock pins, and splits there into a west and an east arm of equal length. Each arm ends between
+# a pair of facing partitions and drives a buffer beside each of their clock pins.
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The path iterators read stale arrivals until timing is updated
+proc clock_latency {pin corner} {
+    sta::worst_slack_cmd max
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $found clk $corner]} {
+        return ""
+    }
+    return [dict get $found clk $corner]
+}
+
+proc add_clock_buffer {name master x y input_net} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $output
+    return $output
+}
+
+# Buffers every spacing um along a path of corners (dbu), the last one on the path's end
+proc buffer_path {prefix master corners spacing input_net} {
+    set length 0.0
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    set count [expr {max(1, int(ceil($length / 1e3 / $spacing)))}]
+    set net $input_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set distance [expr {$length * $index / $count}]
+        foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+            set segment [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+            if {$distance <= $segment || $b eq [lindex $corners end]} {
+                set fraction [expr {$segment > 0 ? min(1.0, $distance / $segment) : 1.0}]
+                set x [expr {[lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0])}]
+                set y [expr {[lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1])}]
+                break
+            }
+            set distance [expr {$distance - $segment}]
+        }
+        set net [add_clock_buffer ${prefix}_$index $master $x $y $net]
+    }
+    return $net
+}
+
+set port_box [[[$block findBTerm clk] getBPins] getBBox]
+foreach pin $partition_clock_pins {
+    lassign [center [$pin getBBox]] x y
+    dict set pin_location [[$pin getInst] getName] [list $x $y]
+}
+lassign [dict get $pin_location u_partition0] x0 y0
+lassign [dict get $pin_location u_partition1] x1 y1
+lassign [dict get $pin_location u_partition2] x2 y2
+lassign [dict get $pin_location u_partition3] x3 y3
+set west_x [expr {($x0 + $x2) / 2}]
+set east_x [expr {($x1 + $x3) / 2}]
+set middle_x [expr {($west_x + $east_x) / 2}]
+set middle_y [expr {($y0 + $y1 + $y2 + $y3) / 4}]
+set spacing $top_trunk_spacing
+lassign [center $port_box] port_x port_y
+set entry_x [expr {$port_x + 1000 * $spacing / 10}]
+set trunk_net [buffer_path clock_trunk $top_trunk_buffer \
+    [list [list $port_x $port_y] [list $entry_x $port_y] [list $entry_x $middle_y] [list $middle_x $middle_y]] \
+    $spacing $clock_net]
+set arm_ends {}
+foreach side {west east} end_x [list $west_x $east_x] {
+    dict set arm_ends $side [buffer_path clock_arm_$side $top_trunk_buffer \
+        [list [list $middle_x $middle_y] [list $end_x $middle_y]] $spacing $trunk_net]
+}
+
+# A pin's buffer stands just inside the spine, beside the partition's keep-out
+set pin_inset [expr {round(1000 * ($top_partition_halo + 4.0))}]
+proc drive_partition_pins {arm_ends} {
+    global partition_clock_pins pin_location pin_inset west_x east_x middle_y top_partition_clock_buffer
+    foreach pin $partition_clock_pins {
+        set name [[$pin getInst] getName]
+        lassign [dict get $pin_location $name] x y
+        set side [expr {abs($x - $west_x) < abs($x - $east_x) ? "west" : "east"}]
+        set y [expr {$y > $middle_y ? $y - $pin_inset : $y + $pin_inset}]
+        set old [[ord::get_db_block] findInst ${name}_clock_buffer]
+        if {$old ne "NULL"} {
+            set net [[$old findITerm X] getNet]
+            odb::dbInst_destroy $old
+            odb::dbNet_destroy $net
+        }
+        $pin connect [add_clock_buffer ${name}_clock_buffer $top_partition_clock_buffer $x $y [dict get $arm_ends $side]]
+    }
+}
+drive_partition_pins $arm_ends
+
+
+# BAND TREE
+# The spine is 2,719 um long and 431 um high. Over all of it, the tree builder's tree ran from one end to the
+# other and back, and put its register tree behind a chain of delay buffers to match its clock gates: the
+# top's registers then lay between 3.2 and 4.8 ns. The top's registers and clock gates are shared out into
+# bands by x, and a binary tree of matched branches along the middle of the spine drives a buffer in the
+# centre of each band, where the tree builder builds that band's tree. The band tree's root is fed from
+# the middle of the trunk, through as many buffers as bring the mean latency of the top's registers to that
+# of the partitions' registers.
+# The placer puts a clock gate beside its enable logic, up to 1.3 mm from the registers that it clocks,
+# whose branch then ran 0.6 ns late. Each gate is moved to the centre of its registers first.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$gated getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {![llength $loads]} continue
+    set xs [lmap load $loads {lindex [load_location $load] 0}]
+    set ys [lmap load $loads {lindex [load_location $load] 1}]
+    $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    incr moved_gates
+}
+detailed_placement -max_displacement $detail_max_displacement
+puts "cts: $moved_gates clock gates moved to the centre of their registers"
+
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+        lappend sinks $iterm
+    }
+}
+foreach sink $sinks {
+    $sink disconnect
+}
+set core [$block getCoreArea]
+set band_width [expr {double([$core xMax] - [$core xMin]) / $top_clock_bands}]
+set band_root_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set band_root [add_clock_buffer clock_band_root $top_trunk_buffer $band_root_x $middle_y $trunk_net]
+set nodes [list [list $band_root $band_root_x]]
+for {set span [expr {$band_width * $top_clock_bands / 4}]} {[llength $nodes] < $top_clock_bands} {set span [expr {$span / 2}]} {
+    set next {}
+    set index 0
+    foreach node $nodes {
+        lassign $node net x
+        foreach direction {-1 1} {
+            set child_x [expr {$x + $direction * $span}]
+            incr index
+            lappend next [list [buffer_path clock_band_[llength $nodes]_$index $top_trunk_buffer \
+                [list [list $x $middle_y] [list $child_x $middle_y]] $spacing $net] $child_x]
+        }
+    }
+    set nodes $next
+}
+set band_nets {}
+foreach node [lsort -real -index 1 $nodes] {
+    lappend band_nets [lindex $node 0]
+}
+foreach sink $sinks {
+    set x [lindex [load_location $sink] 0]
+    set band [expr {min($top_clock_bands - 1, max(0, int(($x - [$core xMin]) / $band_width)))}]
+    $sink connect [lindex $band_nets $band]
+}
+set tree_roots [list [[[$band_root getFirstOutput] getInst] findITerm A]]
+set root_x $band_root_x
+set root_y $middle_y
+set feed_minimum [expr {int(ceil(abs($root_x - $middle_x) / 1e3 / $spacing)) - 1}]
+proc feed_tree {count} {
+    global block trunk_net tree_roots middle_x middle_y root_x root_y top_trunk_buffer
+    foreach inst [$block getInsts] {
+        if {[string match clock_feed_* [$inst getName]]} {
+            set net [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+    set net $trunk_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set net [add_clock_buffer clock_feed_$index $top_trunk_buffer \
+            [expr {$middle_x + $fraction * ($root_x - $middle_x)}] [expr {$middle_y + $fraction * ($root_y - $middle_y)}] $net]
+    }
+    foreach root $tree_roots {
+        if {[$root getNet] ne "NULL"} {
+            $root disconnect
+        }
+        $root connect $net
+    }
+}
+
+feed_tree [expr {max(0, $feed_minimum)}]
+
+# CLOCK TREES
+# Each band buffer, each clock gate and clk_csr drive a tree that splits their loads by location into groups
+# of at most 8, the kit's fanout limit, with a buffer at the centre of each group. The tree builder, given
+# these nets to build, stopped with a segmentation fault while balancing their latencies.
+set tree_nets $band_nets
+foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+        lappend tree_nets [$gated getNet]
+    }
+}
+lappend tree_nets [$block findNet clk_csr]
+set tree_master [[ord::get_db] findMaster $cts_split_buffer]
+set tree_buffers 0
+foreach net $tree_nets {
+    incr tree_buffers [build_fanout_tree $net $tree_master $cts_cluster_size]
+    $net setSigType CLOCK
+    set branches [list $net]
+    while {[llength $branches]} {
+        set next {}
+        foreach branch $branches {
+            foreach iterm [$branch getITerms] {
+                if {![$iterm isInputSignal] || ![string match fanout_tree_* [[$iterm getInst] getName]]} continue
+                set output [[[$iterm getInst] findITerm X] getNet]
+                $output setSigType CLOCK
+                lappend next $output
+            }
+        }
+        set branches $next
+    }
+}
+puts "cts: [llength $tree_nets] clock trees, $tree_buffers buffers"
+
+# Registers that share a net with a clock gate, as in a band of eight loads or fewer, get a buffer of their
+# own, so that the leaf balance below can delay them without delaying the gate's registers too
+set wrapped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+            lappend registers $iterm
+        } else {
+            incr others
+        }
+    }
+    if {![llength $registers] || !$others} continue
+    set x [expr {round([mean [lmap load $registers {lindex [load_location $load] 0}]])}]
+    set y [expr {round([mean [lmap load $registers {lindex [load_location $load] 1}]])}]
+    incr wrapped
+    set leaf [add_clock_buffer clock_register_leaf_$wrapped $cts_split_buffer $x $y $net]
+    foreach load $registers {
+        $load disconnect
+        $load connect $leaf
+    }
+}
+puts "cts: $wrapped clock nets with registers beside other loads"
 
 # CLOCK FANOUT
 # The tree builder leaves the top buffer of a few gated branches with 16 loads, over the kit's limit of 8
@@ -78,6 +356,237 @@ detailed_placement -max_displacement $detail_max_displacement
 set ::clock_tree_built 1
 read_constraints [flow_sdc_files]
 estimate_parasitics -placement
+
+
+# The partitions' mean register latency behind their clock pin: the view's latest clock path, less half the
+# partition's own skew
+proc view_insertion_delay {} {
+    global partition_views
+    set channel [open $partition_views/nsu_partition_slow.lib]
+    set text [read $channel]
+    close $channel
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+        error "cts: no max_clock_tree_path in $partition_views/nsu_partition_slow.lib"
+    }
+    return [expr {$value * 1e-9}]
+}
+set insertion [expr {[view_insertion_delay] - $top_partition_skew / 2}]
+
+proc top_register_pins {} {
+    set pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc latency_spread {pins corner} {
+    set values {}
+    foreach pin $pins {
+        set latency [clock_latency $pin $corner]
+        if {$latency ne ""} {
+            lappend values $latency
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+# CLOCK SLEW AT THE TYPICAL CORNER
+# The sign-off judges every clock pin at the typical corner against 150 ps. A tree buffer that drives a pin
+# over the flow's limit is swapped for the next stronger one, which keeps the tree's shape. This is done
+# before the trunk is balanced, so that the balance counts the faster buffers.
+proc typical_slew {pin} {
+    sta::redirect_string_begin
+    report_slews -scenes typical -digits 4 $pin
+    set text [sta::redirect_string_end]
+    set values [regexp -all -inline {\d+\.\d+} $text]
+    if {![llength $values]} {
+        error "cts: no slew read for [get_full_name $pin] from '$text'"
+    }
+    return [tcl::mathfunc::max {*}$values]
+}
+
+proc clock_slew_misses {limit} {
+    set misses {}
+    foreach db_net [[ord::get_db_block] getNets] {
+        if {[$db_net getSigType] ne "CLOCK"} continue
+        set driver [$db_net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets [$db_net getName]] -filter "direction==input"] {
+            if {[get_property $pin slew_max] > $limit} {
+                set worst [expr {max($worst, [typical_slew $pin])}]
+            }
+        }
+        if {$worst > $limit} {
+            lappend misses [list [$driver getInst] $worst]
+        }
+    }
+    return $misses
+}
+
+set strengths {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# clk_csr's tree hangs from its pin, which the sign-off drives with a small buffer, so the strongest
+# buffer stands where the pin's wire leaves the north channel and takes the tree
+set csr_net [$block findNet clk_csr]
+set csr_loads [lsearch -all -inline -not -exact [lmap iterm [$csr_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+lassign [center [[[$block findBTerm clk_csr] getBPins] getBBox]] cx cy
+set csr_root [add_clock_buffer clock_csr_root [lindex $strengths end] $cx [expr {$y0 - $pin_inset}] $csr_net]
+foreach load $csr_loads {
+    $load disconnect
+    $load connect $csr_root
+}
+
+set slew_limit [expr {$top_clock_slew_limit * 1e9}]
+# A driver that is already the strongest gets a buffer halfway to each half of its loads
+set split 0
+for {set round 1} {$round <= 4} {incr round} {
+    set upsized 0
+    set misses [clock_slew_misses $slew_limit]
+    foreach miss $misses {
+        lassign $miss driver worst
+        set index [lsearch -exact $strengths [[$driver getMaster] getName]]
+        if {$index < 0} {
+            # A clock gate gets the strongest buffer beside it, which takes all its loads
+            set net [[$driver findITerm GCLK] getNet]
+            if {$net eq "NULL"} continue
+            set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+            lassign [center [$driver getBBox]] dx dy
+            incr split
+            set beside [add_clock_buffer clock_slew_$split [lindex $strengths end] $dx $dy $net]
+            foreach load $loads {
+                $load disconnect
+                $load connect $beside
+            }
+            incr upsized
+            continue
+        }
+        if {$index < [llength $strengths] - 1} {
+            $driver swapMaster [[ord::get_db] findMaster [lindex $strengths [expr {$index + 1}]]]
+            incr upsized
+            continue
+        }
+        # Loads on opposite sides of the driver are split into two groups, each behind a buffer halfway to it
+        set net [[$driver findITerm X] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        lassign [center [$driver getBBox]] dx dy
+        foreach group [split_loads $loads [expr {max(1, ([llength $loads] + 1) / 2)}]] {
+            set xs [lmap load $group {lindex [load_location $load] 0}]
+            set ys [lmap load $group {lindex [load_location $load] 1}]
+            incr split
+            set half [add_clock_buffer clock_slew_$split [lindex $strengths end] \
+                [expr {($dx + [mean $xs]) / 2}] [expr {($dy + [mean $ys]) / 2}] $net]
+            foreach load $group {
+                $load disconnect
+                $load connect $half
+            }
+        }
+        incr upsized
+    }
+    puts "cts: round $round, [llength $misses] clock nets over [format %.0f [expr {$slew_limit * 1e3}]] ps at the typical corner, $upsized drivers upsized or split"
+    if {!$upsized} break
+    detailed_placement -max_displacement $detail_max_displacement
+    estimate_parasitics -placement
+}
+# LEAF BALANCE
+# The tree builder does not balance the trees behind the clock gates against the free registers of a band
+balance_leaves $top_clock_leaf_window $clock_leaf_buffer $top_clock_leaf_rounds $out/cts_leaves.rpt
+detailed_placement -max_displacement $detail_max_displacement
+estimate_parasitics -placement
+
+set partition_pins_sta [lmap pin $partition_clock_pins {get_pins [[$pin getInst] getName]/clk}]
+set register_pins [top_register_pins]
+set feed_count [expr {max(0, $feed_minimum)}]
+set arm_extra 0
+set balance_log {}
+for {set round 0} {$round < $top_balance_rounds} {incr round} {
+    feed_tree $feed_count
+    estimate_parasitics -placement
+    set pin_mean [lindex [latency_spread $partition_pins_sta slow] 1]
+    set register_mean [lindex [latency_spread $register_pins slow] 1]
+    set difference [expr {$register_mean - ($pin_mean + $insertion)}]
+    lappend balance_log [format "feed %d, arms +%d: partition pins %.3f ns, registers %.3f ns, partition registers %.3f ns, difference %+.3f ns" \
+        $feed_count $arm_extra [expr {$pin_mean * 1e9}] [expr {$register_mean * 1e9}] [expr {($pin_mean + $insertion) * 1e9}] \
+        [expr {$difference * 1e9}]]
+    puts "cts: [lindex $balance_log end]"
+    if {abs($difference) <= $top_balance_tolerance} break
+    if {$difference < 0} {
+        incr feed_count
+    } else {
+        # The top's tree is slower than the partitions': both arms get one more buffer at their end
+        incr arm_extra
+        foreach side {west east} {
+            set end [dict get $arm_ends $side]
+            lassign [center [[[$end getFirstOutput] getInst] getBBox]] x y
+            dict set arm_ends $side [add_clock_buffer clock_arm_${side}_extra_$arm_extra $top_trunk_buffer \
+                [expr {$x + ($side eq "west" ? -1 : 1) * 5000}] $y $end]
+        }
+        drive_partition_pins $arm_ends
+    }
+}
+detailed_placement -max_displacement $detail_max_displacement
+estimate_parasitics -placement
+
+# LATENCY REPORT
+set channel [open $out/cts_latency.rpt w]
+puts $channel "balance of the top's tree against the partitions (slow corner, before repair)"
+foreach line $balance_log {
+    puts $channel "  $line"
+}
+puts $channel [format "%-30s %-8s %9s %9s %9s %6s" group corner min mean max count]
+foreach corner $tree_corners {
+    foreach {group pins} [list "top registers" $register_pins "partition clock pins" $partition_pins_sta] {
+        lassign [latency_spread $pins $corner] low average high count
+        puts $channel [format "%-30s %-8s %6.3f ns %6.3f ns %6.3f ns %6d" $group $corner [expr {$low * 1e9}] \
+            [expr {$average * 1e9}] [expr {$high * 1e9}] $count]
+    }
+}
+foreach miss [clock_slew_misses $slew_limit] {
+    lassign $miss driver worst
+    puts $channel [format "clock slew over the flow's limit at the typical corner: %s (%s) %.0f ps" [$driver getName] \
+        [[$driver getMaster] getName] [expr {$worst * 1e3}]]
+}
+
+# The latest and earliest leaf nets of the top, with the buffers above them
+proc clock_path {net} {
+    set cells {}
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        lassign [$cell getOrigin] x y
+        lappend cells [format "%s %s (%.0f, %.0f)" [$cell getName] [[$cell getMaster] getName] [expr {$x / 1e3}] [expr {$y / 1e3}]]
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} {
+            set input [$cell findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $cells
+}
+lassign [leaf_latencies] median means earliest latest
+set ranked [lsort -real -index 1 [lmap name [dict keys $means] {list $name [dict get $means $name]}]]
+foreach {title entries} [list "latest leaf nets" [lrange $ranked end-4 end] "earliest leaf nets" [lrange $ranked 0 4]] {
+    puts $channel $title
+    foreach entry $entries {
+        lassign $entry name latency
+        puts $channel [format "  %.3f ns %s" [expr {$latency * 1e9}] $name]
+        foreach cell [clock_path [$block findNet $name]] {
+            puts $channel "      $cell"
+        }
+    }
+}
+close $channel
+puts [exec cat $out/cts_latency.rpt]
 
 # REGISTERS AROUND EACH SRAM
 # The registers that drive an SRAM's inputs or take its read data, through buffers and inverters
@@ -133,20 +642,6 @@ proc registers_around {sram} {
     return [dict values $found]
 }
 
-# The path iterators read stale arrivals until timing is updated
-proc clock_latency {pin corner} {
-    sta::worst_slack_cmd max
-    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $found clk $corner]} {
-        return ""
-    }
-    return [dict get $found clk $corner]
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 # Latency of every register clock pin by instance name
 set sram_pins {}
 foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13*" *] {
@@ -172,7 +667,9 @@ while {[llength $nets]} {
     foreach net $nets {
         foreach load [$net getITerms] {
             set cell [$load getInst]
-            if {[$load isInputSignal] && [regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} {
+            # A partition pin's own buffer feeds nothing else
+            if {[$load isInputSignal] && [regexp {^sg13g2_buf_} [[$cell getMaster] getName]] \
+                && ![string match *_clock_buffer [$cell getName]]} {
                 set branch [[$cell findITerm X] getNet]
                 if {$branch ne "NULL"} {
                     lappend taps $cell
@@ -194,10 +691,6 @@ puts "cts: [llength $taps] buffers in the ungated tree"
 # arrives early enough that the pins lead the registers around them by about sram_clock_lead. The
 # branch delay is estimated from the distance, then measured, and the next tap is tried while the lead
 # lies outside the window.
-proc center {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc sram_pin_latency {sram corner} {
     global sram_pins
     set values {}

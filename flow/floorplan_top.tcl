@@ -60,6 +60,13 @@ set channel [expr {$site_width * floor($top_channel_width / $site_width)}]
 set core_width [expr {2 * $partition_width + $channel}]
 set spine_area [expr {($top_cell_growth * $cell_area + $sram_area) / $top_spine_utilization}]
 set spine_height [expr {$row_height * ceil($spine_area / $core_width / $row_height)}]
+# The die is frozen at its RTL-freeze outline, so a later netlist keeps that spine and a little more of it is used
+if {$spine_height > $top_spine_rows * $row_height} {
+    puts [format "floorplan: the netlist asks for a %.0f um spine, held to the frozen %.0f um at %.1f%%" $spine_height \
+        [expr {$top_spine_rows * $row_height}] \
+        [expr {100 * $top_spine_utilization * $spine_height / ($top_spine_rows * $row_height)}]]
+}
+set spine_height [expr {$top_spine_rows * $row_height}]
 set core_height [expr {2 * $partition_height + $spine_height}]
 set margin_x [expr {$site_width * ceil($top_margin / $site_width)}]
 set margin_y [expr {$row_height * ceil($top_margin / $row_height)}]

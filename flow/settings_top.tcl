@@ -12,6 +12,8 @@ set top_spine_utilization 0.55
 # on the top of 061a409 the tree, the long-wire and fanout buffers and the hold buffers raised the cell
 # area from 407,000 to 546,000 um2 (1.34 times), and the bins they landed in reached 95 to 111%
 set top_cell_growth 1.34
+# Rows of the spine in the RTL-freeze outline (die 2,739.36 x 2,245.32 um, spine 431 um)
+set top_spine_rows 114
 set top_channel_width 40.0
 set top_margin 10.08
 set top_sram_halo 15.0
@@ -19,7 +21,7 @@ set top_partition_halo 3.78
 set top_pin_pitch 1.44
 
 # SCAN
-set scan_chains(nsu_top) {clk 2 clk_csr 1}
+set scan_chains(nsu_top) {clk 3 clk_csr 1}
 
 # PLACEMENT
 # The spine is long and thin, and at the partition's density (0.62) in a spine sized without room for the
@@ -35,3 +37,22 @@ set place_layer_adjustment(nsu_top) {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.
 set global_place_args(nsu_top) {-routability_driven}
 set max_placed_utilization(nsu_top) 0.70
 set repair_max_utilization(nsu_top) 95
+
+# CLOCK TREE
+# The trunk to the partition clock pins and the feed of the tree builder's root use the strongest buffer,
+# one every 250 um. Each partition pin gets a buffer beside it for its 0.14 pF of clock input, so that the
+# edge at the pin does not depend on the trunk's wires.
+set top_trunk_buffer sg13g2_buf_16
+set top_trunk_spacing 250.0
+set top_partition_clock_buffer sg13g2_buf_8
+# The partition's register skew after its leaves are balanced, of which half lies above its mean latency
+set top_partition_skew 0.26e-9
+# Eight bands of 340 um by 431 um, each with a tree of its own under the matched band tree
+set top_clock_bands 8
+# A free register sits up to 1.3 ns ahead of a gated one, and each round gives an early leaf one more buffer
+set top_clock_leaf_window 0.30e-9
+set top_clock_leaf_rounds 10
+set top_balance_rounds 12
+set top_balance_tolerance 0.06e-9
+# The sign-off's limit at the typical corner is 150 ps
+set top_clock_slew_limit 0.140e-9

@@ -212,3 +212,4 @@ check-floorplan-top: $(TOP)/place.odb
 
 clean-flow:
 	rm -rf $(PARTITION) $(TOP)
+include eco/eco.mk

@@ -587,3 +587,89 @@ The partitions' release one cycle after the top cannot be seen at the ports, sin
 The project's own checks are ``scripts/check_lanes1.sh`` (the whole top at LANES = 1 against the same vectors, step bound 928 cycles) and ``scripts/check_reset_x.sh`` (a four-state Icarus simulation in which no control output is unknown after either reset).
 Each was seen to fail on its planted fault in tests/cases.
 Gate-level simulation, equivalence, crossings and timing are judged by the sign-off runs.
+
+Write-back ECO
+--------------
+
+After the first complete sign-off, the write-back into the shadow copy changes from truncation to round to nearest.
+Only ``nsu_writeback`` changes.
+Its ports, its one-cycle write data register and its clock gate stay as they are, and so do the partition's outline, its pins, the top floorplan and the step bound.
+
+Rule
+~~~~
+
+The last line of the sweep (section Sweep) becomes
+
+    Z' = sat(floor((acc + 2^13) / 2^14), 32)
+
+- A tie is an accumulator whose bits 13:0 are exactly 2^13. It rounds up, towards plus infinity, for either sign, so 6.5 LSB becomes 7 and -5.5 LSB becomes -5.
+- We chose round half up because it is a single carry into the integer part, taken from fraction bit 13.
+  Round half away from zero would also need the sign in the increment and a zero test of bits 12:0, and round half to even would need that zero test and bit 14.
+  The voltage scaling already rounds half up, so the block keeps one rule.
+- Half up is biased only at ties.
+  In the accuracy runs below, 104 to 117 of about 1.8 million write-backs per run were ties, close to 2^-14, so the bias is about 3e-5 LSB per write-back against -0.5 LSB for truncation.
+
+Bits and saturation
+~~~~~~~~~~~~~~~~~~~
+
+- The rounding sum has 35 bits: bits 47:14 of acc, extended by one sign bit, plus bit 13.
+  The largest accumulator, 2^47 - 1, rounds to 2^33, which 34 bits would wrap to the negative limit.
+- The sum saturates to [-2^31, 2^31 - 1] as before.
+  The write-back sets the lane's saturation flag when it clamps the rounded value, so each limit moves by half an LSB.
+
+===========================  ================  ================
+acc                          Truncated         Rounded
+===========================  ================  ================
+(2^31 - 1) 2^14 + 2^13 - 1   2^31 - 1          2^31 - 1
+(2^31 - 1) 2^14 + 2^13       2^31 - 1          2^31 - 1, flag
+-2^45 - 2^13                 -2^31, flag       -2^31
+-2^45 - 2^13 - 1             -2^31, flag       -2^31, flag
+2^47 - 1                     2^31 - 1, flag    2^31 - 1, flag
+===========================  ================  ================
+
+The project's synthesis script maps the frozen write-back to 150 cells (2,887 um2) and the rounding one to 328 cells (4,422 um2), so each partition gains 356 cells in its two write-backs.
+
+Verification of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen sources stay as they are.
+``make eco-rtl`` copies them to ``build/eco/src`` and applies the patches in ``eco/``, and ``make eco-vectors`` writes every vector case again in the copy, because rounding also moves the expected voltages of the frozen cases.
+Two cases of the ECO's own are kept in ``tests/cases/eco_writeback``.
+Each step of these cases closes ground switches on a synthetic Z, and only the observed column carries a current, so each row's voltage follows one entry and 1 LSB in a tie entry moves its voltage by 4 LSB.
+
+=======  ====  ===================================================================  ==============
+Case     Step  Entries                                                              Outcome
+=======  ====  ===================================================================  ==============
+ties     0     ties of both signs with even and odd integer parts, and fractions    voltages
+               2^13 - 1 and 2^13 + 1 of both signs, one event
+ties     1     ties of both signs formed from the products of two events            voltages
+limits   0     (2^31 - 1) 2^14 + 2^13 - 1                                           no flag
+limits   1     (2^31 - 1) 2^14 + 2^13                                               SATURATED
+limits   2     -2^45 - 2^13                                                         no flag
+limits   3     -2^45 - 2^13 - 1                                                     SATURATED
+limits   4     2^47 - 1                                                             SATURATED, +2^31 - 1
+=======  ====  ===================================================================  ==============
+
+The generator checks each case against the other rules: truncation changes the voltage of every entry that rounds up, half away from zero changes the voltage of the negative ties, truncation moves SATURATED from step 1 of limits to step 2, and a 34-bit rounding sum flips the sign of step 4.
+The bench run ``rounding`` runs the precision case and both ECO cases, in place of run ``precision`` in the ECO's design files.
+With the frozen write-back, the ECO bench fails all 12 runs, and its run ``rounding`` misses the eight tie rows that round up and the flags of limits steps 1 and 2.
+
+Accuracy of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+We measured as in section Accuracy, with five seeds of 2,000 steps, using ``model/reference.py --steps 2000 --seeds 1 2 3 4 5`` for truncation and the same script in ``build/eco/src/model`` for rounding.
+
+==============  ======================  ======================  ========================  ========================
+After           max abs(Z - Z_exact)    max abs(Z - Z_exact)    max relative voltage      max relative voltage
+                truncated               rounded                 error, truncated          error, rounded
+==============  ======================  ======================  ========================  ========================
+first update    15 LSB                  15 LSB
+200 steps       18,142 LSB              11,983 LSB              5.7e-5                    4.6e-5
+2,000 steps     135,124 LSB             123,477 LSB             5.7e-4                    5.1e-4
+==============  ======================  ======================  ========================  ========================
+
+Rounding lowers the worst error of Z by 34% after 200 steps and by 9% after 2,000 steps, and the worst relative voltage error from 5.7e-4 to 5.1e-4.
+The mean error does not improve (``eco/accuracy.py`` with ``--model model`` and ``--model build/eco/src/model``, 2,000 steps, seeds 1 to 5).
+With truncation the mean of Z - Z_exact changes sign between seeds and stays within 810 LSB, and with rounding it is positive in every seed and reaches 9,388 LSB.
+The -0.5 LSB of each truncating write-back had offset a positive bias from the rest of the update, where the mantissas of Q and w (``norm``) and the row scaling (``align``) are formed towards minus infinity.
+Two model tests fail on the ECO's model and are kept as misses: ``test_ports_keep_small_correction`` (port two 4.4 LSB from exact, against about 4.2 LSB) and ``test_long_run_error_bound`` (12,350 LSB after 300 steps, against 12,000).

@@ -207,7 +207,7 @@ $(TOP)/place.odb: $(TOP)/place.sha
 	$(call openroad,nsu_top,place)
 
 check-floorplan-top: $(TOP)/place.odb
-	DESIGN=nsu_top OUT=$(TOP) $(OPENROAD) -no_init -no_splash -exit -threads 1 \
+	DESIGN=nsu_top OUT=$(TOP) PARTITION_VIEWS=$(TOP_VIEWS) $(OPENROAD) -no_init -no_splash -exit -threads 1 \
 		-log $(TOP)/check_floorplan.log scripts/check_floorplan.tcl
 
 clean-flow:

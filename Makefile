@@ -138,15 +138,18 @@ include flow/backend.mk
 
 # SIGN-OFF
 # Every level from the RTL to GDS, the sign-off runs and the project's own checks of the final layouts.
-# Every part runs, so that one miss does not hide the rest, and the target fails if any part failed.
+# One make runs the parts two at a time (the partition's sign-off beside the top's layout), so that each stage
+# is built once; -k lets every part run, so that one miss does not hide the rest, and the target fails if any
+# part failed. The sign-off runs use SIGNOFF_CORES, so that two jobs stay within the machine's cores.
 SIGNOFF_PARTS := signoff-partition signoff-top check-floorplan-partition check-floorplan-top check-scan-partition \
 	check-scan-top check-flat-timing check-budgets check-clocks check-reset-x
+SIGNOFF_JOBS ?= 2
+SIGNOFF_CORES ?= 6
 
 signoff:
-	@failed=""; for part in $(SIGNOFF_PARTS); do \
-		$(MAKE) --no-print-directory $$part THREADS=$(THREADS) || failed="$$failed $$part"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every part passed"
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_PARTS) THREADS=$(THREADS) \
+		SIGNOFF_CORES=$(SIGNOFF_CORES) || { echo "make signoff: a part failed (the errors above name it)"; exit 1; }; \
+	echo "make signoff: every part passed"
 
 # OWN CHECKS OF THE FINAL LAYOUTS
 check-scan-partition: $(PARTITION)/final.odb

@@ -49,7 +49,7 @@ $(PARTITION)/views/nsu_partition.lef: $(PARTITION)/views/views.sha
 	done
 
 signoff-partition: $(PARTITION)/final.gds $(PARTITION)/synth.v
-	$(SIGNOFF) run signoff/nsu_partition.toml -j $(THREADS) --out $(BUILD)/signoff/partition $(if $(RECORD),--record)
+	$(SIGNOFF) run signoff/nsu_partition.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/partition $(if $(RECORD),--record)
 
 # TOP BACKEND
 TOP_BACKEND_COMMON := flow/backend.tcl $(TOP_FLOW_COMMON) constraints/nsu_top.func.sdc \
@@ -100,7 +100,7 @@ $(TOP)/final.gds: $(TOP)/gds.sha
 		-rd out_file=$@ > $(TOP)/gds.log 2>&1 || (tail $(TOP)/gds.log; exit 1)
 
 signoff-top: $(TOP)/final.gds $(TOP)/synth.v
-	$(SIGNOFF) run signoff/nsu_top.toml -j $(THREADS) --out $(BUILD)/signoff/top $(if $(RECORD),--record)
+	$(SIGNOFF) run signoff/nsu_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top $(if $(RECORD),--record)
 
 # LAYOUT PICTURES
 # Committed to runs/ with the run that made them

@@ -36,6 +36,8 @@ while [ $# -gt 0 ]; do
     esac
     shift 2
 done
+# Each check has a folder of its own, so that the checks can run side by side
+out=$out/$check
 
 sta_tool=${STA:-sta}
 session_timeout=${SESSION_TIMEOUT:-1800}

@@ -36,7 +36,8 @@ proc record {command args} {
                 dict set flags $word [lindex $args [incr i]]
             }
             default {
-                if {[string match -* $word]} {
+                # A negative delay is a value, not a flag
+                if {[string match -* $word] && ![string is double -strict $word]} {
                     dict set flags $word 1
                 } else {
                     lappend values $word

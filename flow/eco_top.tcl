@@ -102,6 +102,44 @@ foreach miss $misses {
         -location $location -buffer_name eco_clock_$added -net_name eco_clock_net_$added
 }
 puts "eco: $added clock buffers"
+
+# SRAM OUTPUTS NEAR THEIR LOAD LIMIT
+# repair_design buffers no SRAM output, and the routing of finish left the column SRAM's A_DOUT[8] at 67.7 fF
+# against its 64 fF limit at the slow corner. Each SRAM output over 90% of that limit gets a buffer 5 um from
+# its pin, towards its loads, that takes every load.
+set eco_macro_load_limit 0.0576
+set eco_macro_buffer sg13g2_buf_4
+set macro_outputs [get_pins -of_objects [get_cells -hier -filter "ref_name=~RM_IHPSG13_*"] -filter "direction==output"]
+set_max_capacitance $eco_macro_load_limit $macro_outputs
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set macro_buffers 0
+foreach {match name} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
+    set pin [get_pins $name]
+    if {[lsearch -exact [lmap other $macro_outputs {get_full_name $other}] $name] < 0} continue
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2e3}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2e3}]
+    set lx 0.0
+    set ly 0.0
+    foreach load $loads {
+        lassign [pin_location $load] x y
+        set lx [expr {$lx + $x / [llength $loads]}]
+        set ly [expr {$ly + $y / [llength $loads]}]
+    }
+    set distance [expr {max(hypot($lx - $px, $ly - $py), 1.0)}]
+    set location [list [expr {$px + 5.0 * ($lx - $px) / $distance}] [expr {$py + 5.0 * ($ly - $py) / $distance}]]
+    incr macro_buffers
+    puts [format "eco: %s drives %d loads over %.1f fF at the slow corner; buffer at %.0f %.0f" $name [llength $loads] \
+        [expr {$eco_macro_load_limit * 1e3}] {*}$location]
+    insert_buffer -buffer_cell $eco_macro_buffer -net [get_full_name $net] -load_pins $loads -location $location \
+        -buffer_name eco_macro_$macro_buffers -net_name eco_macro_net_$macro_buffers
+}
+puts "eco: $macro_buffers SRAM output buffers"
 # The new nets have no global route yet: they are estimated from placement, and the others read back
 estimate_parasitics -placement
 read_spef -corner slow $out/final_slow.spef
@@ -148,4 +186,5 @@ report_corner_slack "eco" $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $report
 report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts [exec cat $report]

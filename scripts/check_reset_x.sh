@@ -2,13 +2,25 @@
 set -uo pipefail
 
 usage() {
-    echo "usage: scripts/check_reset_x.sh [--fault PATCH]" >&2
+    echo "usage: scripts/check_reset_x.sh [--fault PATCH] [--rtl DIR] [--out DIR]" >&2
     exit 2
 }
 
 fault=""
+rtl_dir=""
+out=""
 while [ $# -gt 0 ]; do
     case $1 in
+        --rtl)
+            [ $# -ge 2 ] || usage
+            rtl_dir=$(realpath "$2")
+            shift 2
+            ;;
+        --out)
+            [ $# -ge 2 ] || usage
+            out=$(realpath -m "$2")
+            shift 2
+            ;;
         --fault)
             [ $# -ge 2 ] || usage
             fault=$(realpath "$2")
@@ -29,14 +41,15 @@ stop() {
 }
 
 # SCRATCH COPY
-if [ -n "$fault" ]; then
+# The RTL is the frozen design's unless --rtl names another copy (the ECO's)
+if [ -z "$out" ] && [ -n "$fault" ]; then
     out=build/reset_x/$(basename "$fault" .patch)
-else
+elif [ -z "$out" ]; then
     out=build/reset_x/clean
 fi
 rm -rf "$out"
 mkdir -p "$out"
-cp -r rtl "$out/rtl"
+cp -r "${rtl_dir:-rtl}" "$out/rtl"
 
 if [ -n "$fault" ]; then
     patch -p1 -s -d "$out" < "$fault" > "$out/patch.log" 2>&1 || stop "$fault does not apply (see $out/patch.log)"

@@ -3,7 +3,7 @@ set -euo pipefail
 
 usage() {
     echo "usage: scripts/check_scan.sh --level partition|top [--fault NAME] [--netlist FILE.v|FILE.odb]" >&2
-    echo "       [--partition-netlist FILE.v] [--partition-chains FILE] [--top-chains FILE]" >&2
+    echo "       [--partition-netlist FILE.v] [--partition-chains FILE] [--top-chains FILE] [--out DIR]" >&2
     echo "faults: skip_flop tie_scd wrong_length bad_report" >&2
     exit 2
 }
@@ -29,6 +29,7 @@ while [ $# -gt 0 ]; do
         --partition-netlist) partition_netlist=$(realpath -m "$2") ;;
         --partition-chains) partition_chains=$(realpath -m "$2") ;;
         --top-chains) top_chains=$(realpath -m "$2") ;;
+        --out) out=$(realpath -m "$2") ;;
         *) usage ;;
     esac
     shift 2
@@ -50,7 +51,7 @@ netlist=${netlist:-build/$design/$final.v}
 threads=4
 seed=1
 
-out=build/scan_check/$level
+out=${out:-build/scan_check/$level}
 rm -rf "$out"
 mkdir -p "$out"
 echo "scan flush of $design from $netlist${fault:+, fault $fault}"

@@ -216,3 +216,5 @@ check-floorplan-top: $(TOP)/place.odb
 clean-flow:
 	rm -rf $(PARTITION) $(TOP)
 include eco/eco.mk
+include flow/eco.mk
+include flow/handoff.mk

@@ -1,0 +1,103 @@
+# WRITE-BACK ECO
+# The rounding change is made on the routed partition's database, with the changed RTL from the copy that
+# eco/eco.mk patches. The top keeps its own layout and takes the changed partition's views and GDS.
+ifndef ECO_SRC
+include eco/eco.mk
+endif
+
+PARTITION_ECO := $(BUILD)/nsu_partition_eco
+TOP_ECO := $(BUILD)/nsu_top_eco
+ECO_START ?= $(PARTITION)
+PARTITION_ECO_RTL = $(shell jq -r '.files | join(" ")' designs/nsu_partition_eco.json)
+
+.PHONY: eco-partition gds-partition-eco views-partition-eco gds-top-eco signoff-partition-eco signoff-top-eco
+
+eco-partition: $(PARTITION_ECO)/final.odb
+gds-partition-eco: $(PARTITION_ECO)/final.gds
+views-partition-eco: $(PARTITION_ECO)/views/nsu_partition.lef
+gds-top-eco: $(TOP_ECO)/final.gds
+
+# CHANGED RTL
+# The whole partition is synthesised again as the sign-off's reference netlist, and the write-back alone
+# for the change itself
+$(PARTITION_ECO)/synth.sha: $(ECO)/src.done FORCE
+	$(call stamp,$(PARTITION_ECO_RTL) flow/synth.tcl flow/settings.tcl)
+$(PARTITION_ECO)/synth.v: $(PARTITION_ECO)/synth.sha
+	DESIGN=nsu_partition OUT=$(@D) RTL_FILES="$(PARTITION_ECO_RTL)" $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+
+$(PARTITION_ECO)/writeback.sha: $(ECO)/src.done FORCE
+	$(call stamp,$(PARTITION_ECO_RTL) flow/eco_synth.tcl flow/settings.tcl)
+$(PARTITION_ECO)/writeback.blif: $(PARTITION_ECO)/writeback.sha
+	OUT=$(@D) RTL_FILES="$(PARTITION_ECO_RTL)" $(YOSYS) -q -l $(@D)/eco_synth.log -c flow/eco_synth.tcl
+
+# PARTITION
+$(PARTITION_ECO)/eco.sha: $(ECO_START)/final.odb $(PARTITION_ECO)/writeback.blif FORCE
+	$(call stamp,$(ECO_START)/final.odb $(ECO_START)/final_slow.spef $(ECO_START)/final_fast.spef \
+		$(PARTITION_ECO)/writeback.blif flow/eco_partition.tcl $(BACKEND_COMMON))
+$(PARTITION_ECO)/final.odb: $(PARTITION_ECO)/eco.sha
+	ECO_START=$(ECO_START) $(call openroad,nsu_partition,eco_partition)
+
+$(PARTITION_ECO)/gds.sha: $(PARTITION_ECO)/final.odb FORCE
+	$(call stamp,$(PARTITION_ECO)/final.def flow/gds.py)
+$(PARTITION_ECO)/final.gds: $(PARTITION_ECO)/gds.sha
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(PARTITION_ECO)/final.def -rd design=nsu_partition \
+		-rd out_file=$@ > $(PARTITION_ECO)/gds.log 2>&1 || (tail $(PARTITION_ECO)/gds.log; exit 1)
+
+$(PARTITION_ECO)/views/views.sha: $(PARTITION_ECO)/final.odb FORCE
+	$(call stamp,$< flow/views_partition.tcl $(FLOW_COMMON) constraints/nsu_partition.func.sdc)
+$(PARTITION_ECO)/views/nsu_partition.lef: $(PARTITION_ECO)/views/views.sha
+	for corner in slow typical fast; do \
+		CORNER=$$corner DESIGN=nsu_partition OUT=$(PARTITION_ECO) THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash \
+			-exit -threads $(THREADS) -log $(PARTITION_ECO)/views/views_$$corner.log flow/views_partition.tcl || exit 1; \
+	done
+
+signoff-partition-eco: $(PARTITION_ECO)/final.gds $(PARTITION_ECO)/synth.v
+	$(SIGNOFF) run signoff/nsu_partition_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/partition_eco $(if $(RECORD),--record)
+
+# TOP
+# The top's routed layout is the one signed off before the ECO; only its GDS is merged again with the changed
+# partition
+$(TOP_ECO)/gds.sha: $(TOP)/eco.odb $(PARTITION_ECO)/final.gds $(PARTITION_ECO)/views/nsu_partition.lef FORCE
+	$(call stamp,$(TOP)/eco.def $(PARTITION_ECO)/views/nsu_partition.lef $(PARTITION_ECO)/final.gds flow/gds.py)
+$(TOP_ECO)/final.gds: $(TOP_ECO)/gds.sha
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(TOP)/eco.def -rd design=nsu_top \
+		-rd blocks=$(abspath $(PARTITION_ECO)/views/nsu_partition.lef):$(abspath $(PARTITION_ECO)/final.gds) \
+		-rd out_file=$@ > $(TOP_ECO)/gds.log 2>&1 || (tail $(TOP_ECO)/gds.log; exit 1)
+
+signoff-top-eco: $(TOP_ECO)/final.gds $(TOP)/synth.v
+	$(SIGNOFF) run signoff/nsu_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top_eco $(if $(RECORD),--record)
+
+# OWN CHECKS OF THE ECO'D LAYOUTS
+# The same checks as before the ECO, on the changed partition's netlist and parasitics and the patched RTL,
+# each in a folder of its own
+ECO_FLAT_ARGS = --partition-netlist $(PARTITION_ECO)/final.v --partition-spef-slow $(PARTITION_ECO)/final_slow.spef \
+	--partition-spef-fast $(PARTITION_ECO)/final_fast.spef --out $(BUILD)/flat_timing_eco
+ECO_CHECKS := check-scan-partition-eco check-scan-top-eco check-flat-timing-eco check-budgets-eco check-clocks-eco \
+	check-reset-x-eco
+
+.PHONY: $(ECO_CHECKS) signoff-eco
+
+check-scan-partition-eco: $(PARTITION_ECO)/final.odb
+	scripts/check_scan.sh --level partition --netlist $(PARTITION_ECO)/final.v --out $(BUILD)/scan_check_eco/partition
+
+check-scan-top-eco: $(TOP)/eco.odb $(PARTITION_ECO)/final.odb
+	scripts/check_scan.sh --level top --partition-netlist $(PARTITION_ECO)/final.v --out $(BUILD)/scan_check_eco/top
+
+check-flat-timing-eco: $(TOP)/eco.odb $(PARTITION_ECO)/final.odb
+	scripts/check_flat_timing.sh $(ECO_FLAT_ARGS)
+
+check-budgets-eco: $(TOP)/eco.odb $(PARTITION_ECO)/final.odb
+	scripts/check_budgets.sh $(ECO_FLAT_ARGS)
+
+check-clocks-eco: $(TOP)/eco.odb $(PARTITION_ECO)/final.odb
+	scripts/check_clocks.sh $(ECO_FLAT_ARGS)
+
+check-reset-x-eco: $(ECO)/src.done
+	scripts/check_reset_x.sh --rtl $(ECO_SRC)/rtl --out $(BUILD)/reset_x/eco
+
+# The ECO's sign-off at both levels and its own checks
+signoff-eco:
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-partition-eco signoff-top-eco $(ECO_CHECKS) \
+		THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) || \
+		{ echo "make signoff-eco: a part failed (the errors above name it)"; exit 1; }; \
+	echo "make signoff-eco: every part passed"

@@ -1,0 +1,77 @@
+Partition write-back ECO: first layout attempts
+===============================================
+
+The write-back ECO (specification, section Write-back ECO) is a stage on the signed-off routed partition,
+``flow/eco_partition.tcl``, run by ``make eco-partition``. It synthesises the changed write-back alone from
+the patched RTL (``flow/eco_synth.tcl``: 288 cells a lane, 32 of them the write-data registers and one the
+clock gate), keeps each lane's registers and clock gate in place, removes the old logic between the lane's
+result and its SRAM write port, places the new logic in the strip that the floorplan keeps at half density
+beside that port, repairs only the new cells, and routes only the touched nets. All attempts below ran on
+``build/nsu_partition/final.odb`` of the closure run of commit 55817c2 (the partition is byte for byte the
+same at 4d67829), at 4 threads.
+
+Every attempt made the same edit::
+
+    eco: the new netlist has 288 cells; the saturation output reads 36 inputs
+    eco: lane 0: 325 cells added, strip 13.17 729.99 697.34 745.11
+    eco: lane 1: 326 cells added, strip 641.97 150.75 1326.14 165.87
+    eco: 651 cells added, 265 removed, 68 pins joined to the new logic
+
+Repair of the new cells left the start's slack as it was (setup +0.09 ns slow, hold +0.09 ns fast, on
+the start's extracted parasitics and placement estimates for the new nets). None of the attempts reached
+a routed database, so the ECO has no sign-off run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Attempt
+     - Change
+     - Result
+   * - 1
+     - the stage as first written: detailed routing to 64 iterations
+     - 4,877 violations after the first pass, 92 from the sixth iteration on, each stubborn-tile iteration
+       7 minutes on one thread; stopped
+   * - 2
+     - routing ends after 8 iterations; nets with violations lose their wires and are routed again, up to
+       three rounds
+     - 18 violations after 8 iterations, all in lane 0 at x = 530 to 552 um, y = 730 to 741 um, shorts and
+       spacing on Metal2 between new nets and beside VDD; the first round of rerouting 13 nets went to 89,
+       56 and 73; stopped
+   * - 3
+     - three sites of padding on each new cell while it is legalised, to spread them along the strip
+     - 0 violations after 8 iterations; the antenna repair after routing then inserted 14 diodes on 13
+       nets, its detailed route reran the first passes and stayed at 40 violations; stopped
+   * - 4
+     - fill taken out before the edit (the start holds 44,857 fill cells, which the first three attempts
+       left in place), antennas repaired on the global routes before detailed routing
+     - 3 antenna violations, 3 diodes; detailed routing stopped with DRT-1231, no access point at
+       ``gen_lane[1].u_lane/u_writeback.eco_397/Y``
+   * - 5
+     - antenna repair with one iteration, as the router asks when the nets are already routed
+     - the same DRT-1231
+   * - 6
+     - the database before detailed routing kept (``eco_placed.odb``)
+     - the same DRT-1231; the database shows the cause below
+
+Cause of the last stop
+----------------------
+
+In ``eco_placed.odb`` the failing cell, an ``sg13g2_nand2_1`` at (905.76, 162.54) um, abuts two other new
+cells in the same row (``eco_362`` and ``eco_512``), so the padding of attempt 3 was not in effect for the
+cells that the legaliser placed with the fill taken out. The cell's left edge meets a VDD via stack of
+the TopMetal1 strap at x = 901.84 to 905.84 um (the straps repeat every 60 um), which covers the pin.
+Attempt 3 routed clean with the same padding call, so whether its cells were spread is not known either.
+
+Next
+----
+
+* Check on ``eco_placed.odb`` that each new cell has its padding (``set_placement_padding -instances`` is
+  called with the names that ``getName`` returns), and keep the new cells off the columns of the
+  strap via stacks.
+* Keep the fill out and the antenna repair on the global routes, as in attempts 4 to 6.
+* Then ``signoff/nsu_partition_eco.toml``, whose ``except`` list is still empty: it takes the 265 removed
+  cells from ``eco_removed.txt`` once a run completes.
+
+The top's ECO configuration (``signoff/nsu_top_eco.toml``), ``make signoff-eco``, the own checks on the
+ECO'd copies and ``make handoff`` are written and have not been run.

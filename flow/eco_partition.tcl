@@ -144,22 +144,42 @@ proc net_value {net leaves_name} {
 # Start cells are locked while the new cells are legalised, and then get their own status back. The new
 # cells of a lane all start near one point of its strip, and packed there they left the router 92 violations
 # it could not clear beside a VDD strap's via stack (x = 530 to 552 um in lane 0). Three sites of padding on
-# each side spread them along the strip at about half density.
+# each side spread them along the strip at about half density. The padding is set on the database objects,
+# because get_cells did not find the cells by their escaped names. A new cell that met a strap's via stack
+# had no access point for its output (DRT-1231), so the strap columns are blocked while new cells are
+# legalised.
 set eco_padding_sites 3
+set eco_strap_keepout 1000
+proc strap_blockages {} {
+    global block eco_strap_keepout
+    set blockages {}
+    set core [$block getCoreArea]
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+                if {[$wire getDY] < [$wire getDX]} continue
+                lappend blockages [odb::dbBlockage_create $block [expr {[$wire xMin] - $eco_strap_keepout}] [$core yMin] \
+                    [expr {[$wire xMax] + $eco_strap_keepout}] [$core yMax]]
+            }
+        }
+    }
+    return $blockages
+}
 proc legalize_new_cells {} {
     global block start_status detail_max_displacement eco_padding_sites
-    set new_cells {}
     foreach inst [$block getInsts] {
         if {[dict exists $start_status [$inst getName]]} {
             $inst setPlacementStatus LOCKED
-        } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-            lappend new_cells [$inst getName]
+        } else {
+            dpl::set_padding_inst $inst $eco_padding_sites $eco_padding_sites
         }
     }
-    if {[llength $new_cells]} {
-        set_placement_padding -instances [get_cells $new_cells] -left $eco_padding_sites -right $eco_padding_sites
-    }
+    set blockages [strap_blockages]
     detailed_placement -max_displacement $detail_max_displacement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
     foreach inst [$block getInsts] {
         if {[dict exists $start_status [$inst getName]]} {
             $inst setPlacementStatus [dict get $start_status [$inst getName]]
@@ -706,7 +726,7 @@ proc route_clean_up {} {
         }
         global_route -end_incremental
         puts "eco: route round $round: wires of [llength $signal_nets] nets with violations destroyed"
-        detailed_route {*}$route_args
+        detailed_route_retry
     }
 }
 set rerouted [destroy_touched_wires $snapshot]
@@ -717,12 +737,46 @@ repair_antennas $diode_cell -iterations 1
 # The database ahead of detailed routing is kept, so that a router stop can be looked at
 save_checkpoint eco_placed
 set route_args [list -output_drc $out/final_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
+# The router can stop with DRT-1231, a pin without an access point, on an old net beside the new cells. That
+# net loses its wires too and the route starts again, a few times at most.
+proc detailed_route_retry {} {
+    global out route_args block
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set log $out/detailed_route_$attempt.log
+        utl::teeFileBegin $log
+        set failed [catch {detailed_route {*}$route_args} message]
+        utl::teeFileEnd
+        if {!$failed} return
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {![llength $pins]} {
+            error "eco: detailed routing stopped: $message"
+        }
+        global_route -start_incremental
+        foreach {match pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for the pin $pin without an access point"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: $pin has no access point; the wires of [$net getName] are destroyed"
+        }
+        global_route -end_incremental
+    }
+    error "eco: detailed routing stopped four times on pins without access points"
+}
 set again {}
-detailed_route {*}$route_args
+detailed_route_retry
 route_clean_up
 if {[check_antennas]} {
     repair_antennas $diode_cell -iterations 1
-    detailed_route {*}$route_args
+    detailed_route_retry
     route_clean_up
 }
 foreach name [dict keys $again] {

@@ -53,6 +53,15 @@ a routed database, so the ECO has no sign-off run yet.
    * - 6
      - the database before detailed routing kept (``eco_placed.odb``)
      - the same DRT-1231; the database shows the cause below
+   * - 7
+     - padding set on the database objects (``dpl::set_padding_inst``), and the TopMetal1 strap columns
+       blocked, 1 um wider on each side, while new cells are legalised
+     - largest move 113 um (514 um before); DRT-1231 at an old cell beside the new ones,
+       ``gen_lane[0].u_lane/u_mac/_10817_/A2``
+   * - 8
+     - on DRT-1231 the net of the pin loses its wires and the route starts again, up to four times
+     - the route restarted with the wires of ``gen_lane[0].u_lane/result[34]`` destroyed, read 60,661
+       violations after its first pass and stayed at 49,175 for three iterations; stopped
 
 Cause of the last stop
 ----------------------
@@ -63,13 +72,17 @@ cells that the legaliser placed with the fill taken out. The cell's left edge me
 the TopMetal1 strap at x = 901.84 to 905.84 um (the straps repeat every 60 um), which covers the pin.
 Attempt 3 routed clean with the same padding call, so whether its cells were spread is not known either.
 
+Attempts 4 to 8, with the fill taken out, start detailed routing at 42,000 to 61,000 violations, where
+attempts 1 to 3, with the fill in place, started at 4,400 to 4,900. Taking the fill out is what the ECO
+needs (a new cell may not sit on fill), so the cause of that jump is the first thing to find.
+
 Next
 ----
 
-* Check on ``eco_placed.odb`` that each new cell has its padding (``set_placement_padding -instances`` is
-  called with the names that ``getName`` returns), and keep the new cells off the columns of the
-  strap via stacks.
-* Keep the fill out and the antenna repair on the global routes, as in attempts 4 to 6.
+* Compare the first-pass violations of attempts 3 and 8 on ``eco_placed.odb`` (type, layer, nets) to find
+  what taking the fill out changes for the router.
+* Keep the padding on the database objects, the strap columns blocked and the antenna repair on the
+  global routes, as in attempt 7.
 * Then ``signoff/nsu_partition_eco.toml``, whose ``except`` list is still empty: it takes the 265 removed
   cells from ``eco_removed.txt`` once a run completes.
 

@@ -225,3 +225,39 @@ fast corners. Figures before the clock tree use ideal clocks.
      - 0 (DRC and LVS pass)
      - 573,400 um2 of cells
      - signoff_top_first.rst
+   * - partition from an empty folder, make signoff, on 55817c2 (and again on 4d67829, the same DEF)
+     - sign-off, PASS
+     - +0.090
+     - 0
+     - +0.093
+     - 0
+     - 0 (DRC and LVS pass)
+     - 572,842 um2 of cells
+     - signoff_closure.rst
+   * - top from an empty folder, make signoff, on 55817c2
+     - sign-off, FAIL (electrical: one SRAM output 67.7 fF of 64)
+     - +0.065
+     - 0
+     - +0.100
+     - 0
+     - 0 (DRC and LVS pass)
+     - 566,960 um2 of cells
+     - signoff_closure.rst
+   * - write-back ECO on the partition of 55817c2, attempts 1 to 3
+     - detailed routing, stopped at 92, 73 and 40 violations
+     - +0.09
+     - 0
+     - +0.09
+     - 0
+     - not run
+     - 651 cells added, 265 removed
+     - flow_partition_eco.rst
+   * - write-back ECO, attempts 4 to 8 (fill out, antennas on global routes, strap columns blocked)
+     - detailed routing, DRT-1231 (pin without access point)
+     - +0.09
+     - 0
+     - +0.09
+     - 0
+     - not run
+     - 651 cells added, 265 removed
+     - flow_partition_eco.rst

@@ -9,7 +9,7 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 
 ![top layout](runs/nsu_top_layout.png)
 
-**Status: not signed off.** The partition is signed off: `SIGNOFF PASS nsu_partition`, again on its rebuild from an empty build folder at commit f8fc531, byte for byte the layout of 228f5d5 (runs/signoff_partition_second.rst). The top is routed to GDS on the partition's views with no global-routing overflow, no router violations and no antenna violations, and a timing ECO on its routed database leaves +0.01 ns of setup at the slow corner (runs/flow_top_backend.rst). Its first sign-off run (commit 7233930, before the ECO) passed DRC and LVS and failed slack (-0.022 ns), clock slew at the typical corner, and equiv and rtl on the partitions' rewired scan inputs, which the command cannot be told about (a 'tool:' row; runs/signoff_top_first.rst). After the ECO (commit d56906a) the sign-off run reads `SIGNOFF OPEN nsu_top`: 28 checks pass, DRC and LVS included, and only equiv and rtl stay open on that tool row (runs/signoff_top_first.rst). The project's own checks of the final layouts still miss flat reset recovery at the partitions (-0.19 ns), the partition budgets of rst_n, scan_out and ret_data, and the flat clock skew (1.15 ns at the slow corner, 0.52 ns at the fast, which the ECO's clock buffers raised from 0.49); each is a row in signoff/pending. The RTL is frozen at commit f4550b2 (specification, section RTL freeze). The ECO is not started.
+**Status: signed off before the ECO.** From an empty build folder at commit 4d67829, one `make signoff RECORD=1` rebuilt both levels to GDS and gave `SIGNOFF PASS nsu_partition` (29 checks) and `SIGNOFF PASS nsu_top` (30 checks), and every own check of the final layouts passed: floorplans, scan shift through 3 and 16 chains, flat timing with stitched parasitics at both corners and modes (28 of 28), the partition budgets in all four placed copies (82 of 82), the clock targets (108 of 108) and the four-state reset check (25 of 25) (runs/signoff_closure.rst). The RTL was frozen at commit f4550b2 and has changed since only by the design review's D1, D3 and D5 (commit 2193ae9; specification, section RTL freeze). The write-back ECO's function is in eco/ and passes its bench runs; its layout stage has not yet routed clean (runs/flow_partition_eco.rst), so the ECO has no sign-off run, no hand-off views and no release.
 
 ## Targets
 
@@ -17,32 +17,35 @@ Each figure names the command that made it and the commit of the flow and RTL th
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Step with two events | at most 544 cycles | 510 cycles | testbench `+test=workload`, `signoff run signoff/nsu_top.toml --only bench` (635a9ad; RTL unchanged since f4550b2) |
-| Step with two events at LANES = 1 | 160 + 768 = 928 cycles | 908 cycles | `scripts/check_lanes1.sh` (635a9ad) |
-| Partition sign-off | SIGNOFF PASS | PASS, 29 checks (228f5d5); PASS, 28 checks on the rebuild from an empty folder (f8fc531) | `make signoff-partition` |
-| Top sign-off | SIGNOFF PASS | FAIL before the ECO: 26 passed; equiv, rtl, slack, clocks failed (7233930). OPEN after the ECO: 28 passed, equiv and rtl open on a tool row (d56906a) | `make signoff-top` |
-| Partition setup and hold, extracted, slow and fast corners | met | setup +0.074 ns, hold +0.083 ns | `make signoff-partition` (228f5d5) |
-| Main clock, placed, slow corner | WNS no worse than -0.36 ns before the clock tree | partition -0.32 ns (228f5d5), top -0.22 ns (228f5d5) | `make place-partition`, `make place-top` |
-| Product path (review R9), slow corner | met when routed | placed -0.317 ns, routed +0.074 ns | `scripts/report_product_path.tcl` (228f5d5) |
-| SRAM input hold before repair (review R10) | met at both corners | partition -0.070 ns slow (lane 1, 7 pins), top -0.290 ns slow (58 pins); all closed by repair | `make cts-partition`, `make cts-top` (228f5d5) |
-| Spine utilisation, placed (review R11) | at most 70% | 50.4% of a 431 um spine | `make check-floorplan-top` (f8fc531) |
-| Partition outline | 1.5 : 1 at 54% | 1,339.68 x 895.86 um | `make floorplan-partition` (228f5d5) |
+| Step with two events | at most 544 cycles | 512 cycles | testbench `+test=workload` in the sign-off bench of both levels, `make signoff RECORD=1` (4d67829) |
+| Step with two events at LANES = 1 | 160 + 768 = 928 cycles | 908 cycles | `scripts/check_lanes1.sh` (635a9ad; before the return merge register of D5) |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | `make signoff RECORD=1` (4d67829) |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks | `make signoff RECORD=1` (4d67829) |
+| Partition setup and hold, extracted, slow and fast corners | met | setup +0.090 ns, hold +0.093 ns | `make signoff RECORD=1` (4d67829) |
+| Top setup and hold, extracted, slow and fast corners | met | setup +0.064 ns, hold +0.098 ns; +0.07 ns at the slow corner before the timing ECO | `make signoff RECORD=1` (4d67829) |
+| Flat timing across both levels, stitched parasitics, both corners and modes | met | 28 of 28: setup +0.064 ns, hold +0.093 ns, recovery +1.508 ns, removal +0.172 ns | `make check-flat-timing`, `make signoff RECORD=1` (4d67829) |
+| Partition budgets in the four placed copies, both corners and modes | met | 82 of 82, smallest margin 0.397 ns | `make check-budgets`, `make signoff RECORD=1` (4d67829) |
+| Flat clk skew, slow / fast | at most 0.5 ns | 0.385 / 0.161 ns | `make check-clocks`, `make signoff RECORD=1` (4d67829) |
+| Partition skew in context, slow / fast | at most 0.35 ns | 0.326 to 0.328 / 0.137 ns | `make check-clocks`, `make signoff RECORD=1` (4d67829) |
+| Mean clk latency | at most 4.0 ns | 3.275 ns (latest register 3.510 ns) | `make check-clocks`, `make signoff RECORD=1` (4d67829) |
+| Partition clock skew alone | | 0.337 ns | `make signoff RECORD=1` (4d67829) |
+| Spine utilisation, placed (review R11) | at most 70% | 50.3% of a 431 um spine | `make check-floorplan-top`, `make signoff RECORD=1` (4d67829) |
+| Partition outline | 1.5 : 1 at 54%, die at most 1,200,200 um2 | 1,339.68 x 895.86 um, 1,200,166 um2 | `make signoff RECORD=1` (4d67829) |
+| Top die | at most 6,150,800 um2 | 2,739.36 x 2,245.32 um, 6,150,740 um2 | `make signoff RECORD=1` (4d67829) |
 | Top channels | at most 40 um | 39.84 um | `make check-floorplan-top` (228f5d5) |
-| Scan chains | under 1,600 flops | partition 1,143 to 1,144; top clk 1,240 to 1,243 with the partition chains, clk_csr 79 | `make check-floorplan-partition` (228f5d5), `make check-floorplan-top` (061a409, runs/flow_top_scan_chains.rst) |
-| Scan shift through every chain | each chain passes | partition 3 of 3 (228f5d5 layout, scripts of 27e2e41); top 15 of 15, longest 1,243 registers, on the layout after finish (7233930) and after the ECO (d56906a) | `make check-scan-partition`, `scripts/check_scan.sh --level top` |
-| Partition DRC and LVS | clean | 0 markers, LVS pass | `make signoff-partition` (228f5d5) |
-| Partition static IR drop | at most 1.5% | 0.04% (fed at the TopMetal1 pins) | `make signoff-partition` (228f5d5) |
-| Partition power at the workload | | 27.4 mW | `make signoff-partition` (228f5d5) |
-| No control output unknown after reset (Icarus) | every check | 25 of 25 | `make check-reset-x` (225c9dd) |
-| Top setup and hold, extracted, slow and fast corners | met | after finish -0.022 ns (sign-off, 7233930); after the timing ECO +0.01 ns, hold +0.33 / +0.11 ns | `make signoff-top`, `make eco-top` (d56906a) |
-| Top global routing and detailed routing | no overflow, no violations | overflow 0, 0 router and 0 antenna violations | `make route-top`, `make final-top`, `make eco-top` (f8fc531 to d56906a) |
-| Top DRC and LVS | clean | pass (partitions and SRAMs as black boxes, each passed on its own) | `signoff run signoff/nsu_top.toml` (7233930) |
-| Flat timing, budgets in four contexts, clock targets | met | missed: flat recovery -0.19 ns (574 partition reset pins) and setup -0.006 ns at the slow corner; 31 budget misses (rst_n, scan_out, ret_data hold); clk skew 1.15 ns flat at the slow corner and 0.52 ns at the fast (at most 0.5; 1.02 and 0.49 ns before the ECO), 0.42 ns in each partition (at most 0.35) | `make check-flat-timing`, `make check-budgets`, `make check-clocks` (d56906a) |
-| Mutants caught (partition) | 85% of 30, 70% of 20 control | 100%, 85% | `make signoff-partition` (228f5d5) |
-| Mutants caught (top) | 85% of 30, 70% of 20 control | 93.3%, 95% | `signoff run signoff/nsu_top.toml --only mutants,coverage` (635a9ad) |
-| Line and branch coverage | 90% | partition 98.96% / 98.45%, top 99.26% / 98.18% | `make ci` (635a9ad) |
-| Partition cells | planned 30,816 (first synthesis; the requirements' 17,000 is an estimate) | 30,815 | `make synth-partition` (228f5d5) |
-| Top cells (own logic) | planned 21,121 (first synthesis) | 23,056 after pipelining the pick and correction | `make synth-top` (228f5d5) |
+| Scan chains | under 1,600 flops | partition 1,143 to 1,144; top clk 1,248 to 1,249, clk_csr 79; 16 ports | `make check-floorplan-partition`, `make check-floorplan-top`, `make signoff RECORD=1` (4d67829) |
+| Scan shift through every chain | each chain passes | partition 3 of 3, top 16 of 16 | `make check-scan-partition`, `make check-scan-top`, `make signoff RECORD=1` (4d67829) |
+| No control output unknown after reset (Icarus) | every check | 25 of 25 | `make check-reset-x`, `make signoff RECORD=1` (4d67829) |
+| Partition DRC and LVS | clean | 0 markers, LVS pass | `make signoff RECORD=1` (4d67829) |
+| Top DRC and LVS | clean | 0 markers, LVS pass (partitions and SRAMs as black boxes, each passed on its own) | `make signoff RECORD=1` (4d67829) |
+| Static IR drop, each level | at most 1.5% | partition 0.076%; top 0.059% | `make signoff RECORD=1` (4d67829) |
+| Power at the workload | | partition 27.1 mW; top 124.5 mW | `make signoff RECORD=1` (4d67829) |
+| Mutants caught (partition) | 85% of 30, 70% of 20 control | 100%, 85% | `make signoff RECORD=1` (4d67829) |
+| Mutants caught (top) | 85% of 30, 70% of 20 control | 93.3%, 95% | `make signoff RECORD=1` (4d67829) |
+| Line and branch coverage | 90% | partition 98.96% / 98.45%; top 99.31% / 98.22% | `make signoff RECORD=1` (4d67829) |
+| Partition cells | planned 30,816 (first synthesis; the requirements' 17,000 is an estimate) | 30,815 synthesised, 37,273 placed | `make signoff RECORD=1` (4d67829) |
+| Top cells (own logic) | planned 21,121 (first synthesis) | 22,753 synthesised, 32,498 placed | `make signoff RECORD=1` (4d67829) |
+| Write-back ECO | SIGNOFF PASS on the frozen limits, no cell moved outside the changed logic | not routed: eight attempts stopped at router violations or DRT-1231 | `make eco-partition` (runs/flow_partition_eco.rst) |
 
 ## Using it
 
@@ -57,7 +60,9 @@ The test command is `make -j 4 ci`, which CI runs through `.ci/run`.
 | `make vectors` | regenerates tests/cases from the bit-exact model |
 | `make place-partition`, `make place-top` | the flow through placement |
 | `make final-partition`, `make eco-top`, `make gds-top` | the flow to the routed database, the top's timing ECO and GDS |
-| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's own checks of the final layouts; fails if any part fails (hours; outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's own checks of the final layouts, two parts at a time; fails if any part fails (about 2 h 15 min at THREADS=8; outside CI) |
+| `make eco-partition`, `make signoff-eco` | the write-back ECO on the routed partition, its sign-off at both levels and the own checks on the ECO'd copies (the ECO stage does not route clean yet, runs/flow_partition_eco.rst) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, before and after the ECO, in build/handoff (not run yet) |
 | `make signoff-partition RECORD=1`, `make signoff-top RECORD=1` | a level's sign-off run, writing its figures to runs/signoff.csv |
 | `make check-scan-top`, `make check-flat-timing`, `make check-budgets`, `make check-clocks` | own checks of the final layouts; `FAULT=NAME` plants the fault that each must catch |
 | `make pictures` | the layout pictures in runs/ |
@@ -76,5 +81,5 @@ The sign-off command does not trace scan chains, time the two levels flat, compa
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations, locked limits and the list of open items |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes, design review |
 | runs/ | run records and layout pictures |

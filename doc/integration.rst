@@ -417,7 +417,8 @@ Hand-off views
 None of it is committed, and the target rebuilds the layouts that it depends on when they are out of date.
 It ends by printing the number of files in each folder.
 
-``make handoff`` has not been run, and ``build/handoff`` does not exist.
+The two folders before the ECO were built on the layouts of commit 4d67829 with ``make handoff-nsu_partition handoff-nsu_top``, 11 files each (226 MB and 246 MB), the top's timing views with 264 pin entries and 427 timing groups in the slow view.
+The whole ``make handoff`` has not been run, because its folders after the ECO need the changed partition.
 The layout stage of the write-back ECO (``make eco-partition``) has not yet completed, and no attempt so far has reached a routed database (Partition write-back ECO: first layout attempts, ``runs/flow_partition_eco.rst``).
 The views after the ECO therefore do not exist yet.
 Neither the changed partition's GDS, netlist, parasitics, database, LEF and Liberty nor the top's GDS, LEF and Liberty with the changed partition have been written.
@@ -467,7 +468,7 @@ make check-clocks                 passed at both corners in both modes
 make check-budgets                82 of 82 passed at both corners in both modes, no pin short
 make check-reset-x                25 checks passed
 make signoff-eco                  not run, the write-back ECO's layout does not exist yet
-make handoff                      not run, ``build/handoff`` does not exist
+make handoff                      nsu_partition and nsu_top built (11 files each), the ECO folders not
 ================================  ==========================================================================
 
 ``make signoff`` ran the first ten of these targets and ended with every part passed.

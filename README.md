@@ -62,7 +62,7 @@ The test command is `make -j 4 ci`, which CI runs through `.ci/run`.
 | `make final-partition`, `make eco-top`, `make gds-top` | the flow to the routed database, the top's timing ECO and GDS |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's own checks of the final layouts, two parts at a time; fails if any part fails (about 2 h 15 min at THREADS=8; outside CI) |
 | `make eco-partition`, `make signoff-eco` | the write-back ECO on the routed partition, its sign-off at both levels and the own checks on the ECO'd copies (the ECO stage does not route clean yet, runs/flow_partition_eco.rst) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, before and after the ECO, in build/handoff (not run yet) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, before and after the ECO, in build/handoff (the two folders before the ECO built on the layouts of 4d67829; the ECO's wait for its layout) |
 | `make signoff-partition RECORD=1`, `make signoff-top RECORD=1` | a level's sign-off run, writing its figures to runs/signoff.csv |
 | `make check-scan-top`, `make check-flat-timing`, `make check-budgets`, `make check-clocks` | own checks of the final layouts; `FAULT=NAME` plants the fault that each must catch |
 | `make pictures` | the layout pictures in runs/ |

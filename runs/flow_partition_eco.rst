@@ -76,6 +76,17 @@ Attempts 4 to 8, with the fill taken out, start detailed routing at 42,000 to 61
 attempts 1 to 3, with the fill in place, started at 4,400 to 4,900. Taking the fill out is what the ECO
 needs (a new cell may not sit on fill), so the cause of that jump is the first thing to find.
 
+On attempt 8's ``eco_placed.odb`` the stop repeats in under two minutes without running the edit again,
+which makes trials cheap:
+
+* With fill placed again ahead of detailed routing, the same pin has no access point.
+* With the wires of the 20 nets around the pin destroyed as well, the router stops at three other pins:
+  the scan inputs of ``issue_b[19]`` and of ``gen_lane[0].u_lane/u_mac/accumulator[127]``, and the output
+  of the new cell ``gen_lane[1].u_lane/u_writeback.eco_383``.
+
+So the cause is not crowding at one place. _10817_ is an old cell on a touched net
+(``gen_lane[0].u_lane/result[34]``, an input of the new write-back), 1.1 um from the via stack of a VSS strap.
+
 Next
 ----
 

@@ -84,15 +84,15 @@ which makes trials cheap:
   the scan inputs of ``issue_b[19]`` and of ``gen_lane[0].u_lane/u_mac/accumulator[127]``, and the output
   of the new cell ``gen_lane[1].u_lane/u_writeback.eco_383``.
 
-So the cause is not crowding at one place.
+So the cause is not crowding at one place. ``_10817_`` is an old cell on a touched net
+(``gen_lane[0].u_lane/result[34]``, an input of the new write-back), 1.1 um from the via stack of a VSS strap.
 
 A ninth trial, in a session of its own outside the stage (its few commands are not in the repository; the
 stage will take them), took the same database, destroyed the wires of every signal net (37,744)
 with the global routes kept, and routed them all again at 8 threads: 11,321, 2,791, 2,343, 52 and then 0
 violations, in about 20 minutes, with no pin short of an access point. The sign-off command's notes
 on closing (``signoff help closing``) report the same for an ECO on a routed block. Antennas, fill,
-extraction and timing of that database were not run. _10817_ is an old cell on a touched net
-(``gen_lane[0].u_lane/result[34]``, an input of the new write-back), 1.1 um from the via stack of a VSS strap.
+extraction and timing of that database were not run.
 
 Next
 ----

@@ -261,3 +261,12 @@ fast corners. Figures before the clock tree use ideal clocks.
      - not run
      - 651 cells added, 265 removed
      - flow_partition_eco.rst
+   * - write-back ECO, ninth trial on attempt 8's database: every signal wire routed again
+     - detailed routing, 0 violations (no antennas, fill or extraction)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 651 cells added, 265 removed
+     - flow_partition_eco.rst

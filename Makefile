@@ -137,12 +137,13 @@ ci-partition: check-floorplan-partition
 include flow/backend.mk
 
 # SIGN-OFF
-# Every level from the RTL to GDS, the sign-off runs and the project's own checks of the final layouts.
-# One make runs the parts two at a time (the partition's sign-off beside the top's layout), so that each stage
-# is built once; -k lets every part run, so that one miss does not hide the rest, and the target fails if any
-# part failed. The sign-off runs use SIGNOFF_CORES, so that two jobs stay within the machine's cores.
-SIGNOFF_PARTS := signoff-partition signoff-top check-floorplan-partition check-floorplan-top check-scan-partition \
-	check-scan-top check-flat-timing check-budgets check-clocks check-reset-x
+# Every level from the RTL to GDS, before and after the write-back ECO, the four sign-off runs and the
+# project's own checks of the final layouts. One make runs the parts two at a time (the partition's sign-off
+# beside the top's layout), so that each stage is built once; -k lets every part run, so that one miss does not
+# hide the rest, and the target fails if any part failed. The sign-off runs use SIGNOFF_CORES, so that two jobs
+# stay within the machine's cores. The ECO's parts (ECO_PARTS, flow/eco.mk) come last.
+SIGNOFF_PARTS = signoff-partition signoff-top check-floorplan-partition check-floorplan-top check-scan-partition \
+	check-scan-top check-flat-timing check-budgets check-clocks check-reset-x $(ECO_PARTS)
 SIGNOFF_JOBS ?= 2
 SIGNOFF_CORES ?= 6
 

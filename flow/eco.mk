@@ -95,9 +95,10 @@ check-clocks-eco: $(TOP)/eco.odb $(PARTITION_ECO)/final.odb
 check-reset-x-eco: $(ECO)/src.done
 	scripts/check_reset_x.sh --rtl $(ECO_SRC)/rtl --out $(BUILD)/reset_x/eco
 
-# The ECO's sign-off at both levels and its own checks
+# The ECO's sign-off at both levels and its own checks, alone or as the last parts of make signoff
+ECO_PARTS := signoff-partition-eco signoff-top-eco $(ECO_CHECKS)
 signoff-eco:
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-partition-eco signoff-top-eco $(ECO_CHECKS) \
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(ECO_PARTS) \
 		THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) || \
 		{ echo "make signoff-eco: a part failed (the errors above name it)"; exit 1; }; \
 	echo "make signoff-eco: every part passed"

@@ -51,6 +51,7 @@ foreach corner $repair_corners {
     read_spef -corner $corner $start/final_$corner.spef
 }
 report_corner_slack "start" $report
+set start_setup [lindex [corner_slack slow max] 0]
 
 set snapshot [routed_snapshot]
 # Fill is taken out for the new cells and placed again at the end
@@ -147,8 +148,11 @@ proc net_value {net leaves_name} {
 # each side spread them along the strip at about half density. The padding is set on the database objects,
 # because get_cells did not find the cells by their escaped names. A new cell that met a strap's via stack
 # had no access point for its output (DRT-1231), so the strap columns are blocked while new cells are
-# legalised.
-set eco_padding_sites 3
+# legalised. The ninth routing trial and the first run that routed every wire again (records of the
+# write-back ECO) showed that the padding spread each lane's new logic over a disc of about 120 um around the
+# strip's end, which left its nets 150 to 300 um long and the write data 1.97 ns late after routing. Every
+# wire is now routed again, so one site on each side is kept, against router crowding at a new cell.
+set eco_padding_sites 1
 set eco_strap_keepout 1000
 proc strap_blockages {} {
     global block eco_strap_keepout
@@ -263,6 +267,8 @@ set max_fanout 8                 ;# the kit's Liberty limit
 set eco_buffer sg13g2_buf_4
 set added {}
 set removed {}
+set start_boxes {}
+set strip_boxes {}
 set rewired 0
 foreach lane $lanes {
     set prefix [odb_name "gen_lane\[$lane\].u_lane/"]
@@ -595,10 +601,22 @@ foreach lane $lanes {
     }
 
     # INITIAL PLACES
-    # Each new cell starts at the mean of the cells that it connects to, held inside the strip, and the
-    # detailed placer then finds it a free site. A cell that drives old logic other than the kept cells (the
-    # saturation term) starts beside its loads instead, because repair may not buffer into a held cell.
+    # Each new cell starts at the mean of the cells that it connects to, held inside the box that covers the
+    # strip and the kept write-data registers, and the detailed placer then finds it a free site. The strip
+    # ends short of the registers that it was held for (lane 0's strip ends at x = 697 um and its write-data
+    # registers lie at x = 722 to 816 um), so a start inside the strip alone piled every cell onto the strip's
+    # end. A cell that drives old logic other than the kept cells (the saturation term) starts beside its
+    # loads instead, because repair may not buffer into a held cell.
     lassign $strip_box strip_lx strip_ly strip_ux strip_uy
+    dict for {name inst} $kept {
+        set box [$inst getBBox]
+        set strip_lx [expr {min($strip_lx, [$box xMin])}]
+        set strip_ly [expr {min($strip_ly, [$box yMin])}]
+        set strip_ux [expr {max($strip_ux, [$box xMax])}]
+        set strip_uy [expr {max($strip_uy, [$box yMax])}]
+    }
+    dict set start_boxes $lane [list $strip_lx $strip_ly $strip_ux $strip_uy]
+    dict set strip_boxes $lane $strip_box
     set kept_cells [dict values $kept]
     set outside_strip $input_buffers
     foreach inst $lane_added {
@@ -647,7 +665,8 @@ foreach lane $lanes {
     foreach inst $lane_added {
         $inst setPlacementStatus PLACED
     }
-    puts "eco: lane $lane: [llength $lane_added] cells added, strip [lmap value $strip_box {expr {$value / 1e3}}]"
+    puts "eco: lane $lane: [llength $lane_added] cells added, strip [lmap value $strip_box {expr {$value / 1e3}}],\
+        start box [lmap value [dict get $start_boxes $lane] {expr {$value / 1e3}}]"
 }
 puts "eco: [llength $added] cells added, [llength $removed] removed, $rewired pins joined to the new logic"
 
@@ -657,11 +676,16 @@ legalize_new_cells
 
 # TIMING OF THE NEW LOGIC
 # Start cells and every net that no new cell drives are held, so that repair can only size and buffer the new
-# logic. Endpoints that failed before the ECO stay as they were.
-estimate_parasitics -placement
-foreach corner $repair_corners {
-    read_spef -corner $corner $start/final_$corner.spef
+# logic. Endpoints that failed before the ECO stay as they were. New nets are estimated from placement and
+# old ones keep their extracted parasitics.
+proc placement_parasitics {} {
+    global repair_corners start
+    estimate_parasitics -placement
+    foreach corner $repair_corners {
+        read_spef -corner $corner $start/final_$corner.spef
+    }
 }
+placement_parasitics
 set held {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
@@ -680,19 +704,31 @@ foreach object $held {
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 # Setup repair sizes, swaps pins and buffers only: its clone and split-load moves take loads off held nets and
 # stop with ODB-0372. The estimate of the new wires is from placement, so the margin is global routing's.
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization($design) \
-    -skip_buffer_removal -sequence "sizeup,swap,buffer"
+# Legalising after repair moved resized and inserted cells by up to 120 um, so each round of setup repair is
+# followed by legalisation and a new estimate, three rounds at most.
+for {set round 1} {$round <= 3} {incr round} {
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization($design) \
+        -skip_buffer_removal -sequence "sizeup,swap,buffer"
+    legalize_new_cells
+    placement_parasitics
+    report_corner_slack "legalised $round" $report
+    if {[lindex [corner_slack slow max] 0] >= min($start_setup, $setup_margin)} break
+}
 repair_timing -hold -hold_margin $routed_hold_margin -max_utilization $repair_max_utilization($design)
+legalize_new_cells
+placement_parasitics
 foreach object $held {
     $object setDoNotTouch 0
 }
 report_corner_slack "repaired" $report
-legalize_new_cells
 
 # ROUTE THE CHANGES
-# The router's search ends after a few iterations. Violations that it leaves lie where the new cells meet the
-# start's wires: those nets lose their wires too, and are routed again, a few rounds at most.
-set eco_route_iterations 8
+# Routing only the touched nets did not converge on this database: with the fill left in place the router
+# stalled at 92, 73 and 40 violations, and with the fill taken out it stopped on pins of untouched nets that
+# had no access point (DRT-1231), wherever their wires were destroyed and routed again. Every signal net
+# therefore loses its wires and is routed again on the kept global routes, and the new and changed nets keep
+# their own count in the report. The cells and the global routes stay as they were.
+set eco_route_iterations 64
 set eco_route_rounds 3
 proc violation_nets {report} {
     set nets {}
@@ -709,7 +745,7 @@ proc violation_nets {report} {
     return [dict keys $nets]
 }
 proc route_clean_up {} {
-    global block out route_args eco_route_rounds again
+    global block out route_args eco_route_rounds
     for {set round 1} {$round <= $eco_route_rounds} {incr round} {
         set signal_nets {}
         foreach name [violation_nets $out/final_drc.rpt] {
@@ -722,23 +758,33 @@ proc route_clean_up {} {
         global_route -start_incremental
         foreach net $signal_nets {
             odb::dbWire_destroy [$net getWire]
-            dict set again [$net getName] 1
         }
         global_route -end_incremental
         puts "eco: route round $round: wires of [llength $signal_nets] nets with violations destroyed"
         detailed_route_retry
     }
 }
-set rerouted [destroy_touched_wires $snapshot]
+set touched_nets [destroy_touched_wires $snapshot]
 global_route -end_incremental
 # Antennas are repaired on the global routes, ahead of detailed routing: a repair after it reruns the router's
 # first passes, and on this database its 14 diodes left 40 violations that the router did not clear
 repair_antennas $diode_cell -iterations 1
 # The database ahead of detailed routing is kept, so that a router stop can be looked at
 save_checkpoint eco_placed
+global_route -start_incremental
+set rerouted $touched_nets
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+global_route -end_incremental
+puts "eco: wires of $rerouted signal nets destroyed ($touched_nets of them touched by the edit)"
+# Slack on the global routes, for the record: detailed routing and extraction follow
+estimate_parasitics -global_routing
+report_corner_slack "global route" $report
 set route_args [list -output_drc $out/final_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
-# The router can stop with DRT-1231, a pin without an access point, on an old net beside the new cells. That
-# net loses its wires too and the route starts again, a few times at most.
+# A stop with DRT-1231 names the pin: its net loses its wires and the route starts again, a few times at most
 proc detailed_route_retry {} {
     global out route_args block
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
@@ -771,20 +817,12 @@ proc detailed_route_retry {} {
     }
     error "eco: detailed routing stopped four times on pins without access points"
 }
-set again {}
 detailed_route_retry
 route_clean_up
 if {[check_antennas]} {
     repair_antennas $diode_cell -iterations 1
     detailed_route_retry
     route_clean_up
-}
-foreach name [dict keys $again] {
-    # Old nets whose pins did not change were not counted when the touched wires were destroyed
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [dict exists [lindex $snapshot 1] $name] && [dict get [lindex $snapshot 1] $name] eq [net_pins $net]} {
-        incr rerouted
-    }
 }
 
 # FILL AND CHECKS
@@ -828,6 +866,22 @@ foreach net [$block getNets] {
         incr new_nets
     }
 }
+# Where the new cells of each lane lie: in its strip, in the start box around the strip and the kept
+# registers, or elsewhere (input buffers beside their drivers, and cells that the legaliser moved out)
+set places {}
+foreach inst $added {
+    regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
+    lassign [$inst getLocation] x y
+    set where elsewhere
+    foreach {label boxes} [list strip $strip_boxes "start box" $start_boxes] {
+        lassign [dict get $boxes $lane] lx ly ux uy
+        if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+            set where $label
+            break
+        }
+    }
+    dict incr places "lane $lane $where"
+}
 set channel [open $out/eco_removed.txt w]
 puts $channel [join [lsort $removed] "\n"]
 close $channel
@@ -837,7 +891,8 @@ foreach line [list \
     "cells removed    [llength $removed] (eco_removed.txt)" \
     "cells moved      [llength $moved]" \
     "cells resized    [llength $resized]" \
-    "nets rerouted    $rerouted (and $new_nets new nets routed)"] {
+    "new cells placed [join [lmap {key count} [lsort -stride 2 $places] {format "%s %d" $key $count}] ", "]" \
+    "nets rerouted    $rerouted, every routed signal net ($touched_nets of them touched by the edit); $new_nets new nets routed"] {
     puts $line
     puts $channel $line
 }

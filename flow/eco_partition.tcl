@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/backend.tcl
+source $flow_dir/fanout_trees.tcl
 
 # WRITE-BACK ROUNDING
 # The write-data registers and the clock gate keep their instances, places and scan connections, so only
@@ -51,7 +52,6 @@ foreach corner $repair_corners {
     read_spef -corner $corner $start/final_$corner.spef
 }
 report_corner_slack "start" $report
-set start_setup [lindex [corner_slack slow max] 0]
 
 set snapshot [routed_snapshot]
 # Fill is taken out for the new cells and placed again at the end
@@ -674,18 +674,53 @@ puts "eco: [llength $added] cells added, [llength $removed] removed, $rewired pi
 global_connect
 legalize_new_cells
 
-# TIMING OF THE NEW LOGIC
-# Start cells and every net that no new cell drives are held, so that repair can only size and buffer the new
-# logic. Endpoints that failed before the ECO stay as they were. New nets are estimated from placement and
-# old ones keep their extracted parasitics.
-proc placement_parasitics {} {
-    global repair_corners start
-    estimate_parasitics -placement
-    foreach corner $repair_corners {
-        read_spef -corner $corner $start/final_$corner.spef
+# FANOUT TREES
+# A new net with more loads than the kit's fanout limit gets a balanced tree of buffers by location. Left to
+# the resizer, the rounding's select net in lane 0 (35 loads) became a ladder of five sg13g2_buf_1 cells,
+# 2.05 ns of the write data's path after routing.
+set tree_buffers 0
+foreach inst $added {
+    set iterm [output_iterm $inst]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set loads [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
+    if {$loads > $max_fanout} {
+        incr tree_buffers [build_fanout_tree $net [[ord::get_db] findMaster $fanout_tree_buffer] $max_fanout]
     }
 }
+puts "eco: $tree_buffers buffers in fanout trees of new nets"
+if {$tree_buffers} {
+    global_connect
+    legalize_new_cells
+}
+
+# TIMING OF THE NEW LOGIC
+# Start cells and every net that no new cell drives are held, so that repair can only size and buffer the new
+# logic. Endpoints that failed before the ECO stay as they were. Every net is estimated from placement: with
+# the start's parasitics read over the estimate, the new nets had none, and the write data read 2.6 ns of
+# slack where placement gave 0.03 ns and routing -1.97 ns. The new logic's endpoints, the write-data and
+# saturation-flag registers, are reported on their own.
+proc placement_parasitics {} {
+    estimate_parasitics -placement
+}
+set new_endpoints [get_pins -hier {*b_write_data*/D *saturated*/D}]
+proc report_new_slack {stage} {
+    global new_endpoints report repair_corners
+    set channel [open $report a]
+    foreach corner $repair_corners {
+        foreach delay {max min} {
+            lassign [corner_slack $corner $delay $new_endpoints] worst total failing
+            set line [format "%-12s %-5s %-5s WNS %7s ns  TNS %9s ns  failing %5d  (the new logic's %d endpoints)" \
+                $stage $corner [expr {$delay eq "max" ? "setup" : "hold"}] $worst $total $failing [llength $new_endpoints]]
+            puts $line
+            puts $channel $line
+        }
+    }
+    close $channel
+}
 placement_parasitics
+report_corner_slack "placed" $report
+report_new_slack "placed"
 set held {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
@@ -711,8 +746,8 @@ for {set round 1} {$round <= 3} {incr round} {
         -skip_buffer_removal -sequence "sizeup,swap,buffer"
     legalize_new_cells
     placement_parasitics
-    report_corner_slack "legalised $round" $report
-    if {[lindex [corner_slack slow max] 0] >= min($start_setup, $setup_margin)} break
+    report_new_slack "legalised $round"
+    if {[lindex [corner_slack slow max $new_endpoints] 0] >= $setup_margin} break
 }
 repair_timing -hold -hold_margin $routed_hold_margin -max_utilization $repair_max_utilization($design)
 legalize_new_cells
@@ -721,6 +756,7 @@ foreach object $held {
     $object setDoNotTouch 0
 }
 report_corner_slack "repaired" $report
+report_new_slack "repaired"
 
 # ROUTE THE CHANGES
 # Routing only the touched nets did not converge on this database: with the fill left in place the router
@@ -783,6 +819,7 @@ puts "eco: wires of $rerouted signal nets destroyed ($touched_nets of them touch
 # Slack on the global routes, for the record: detailed routing and extraction follow
 estimate_parasitics -global_routing
 report_corner_slack "global route" $report
+report_new_slack "global route"
 set route_args [list -output_drc $out/final_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
 # A stop with DRT-1231 names the pin: its net loses its wires and the route starts again, a few times at most
 proc detailed_route_retry {} {
@@ -834,6 +871,8 @@ if {![design_is_routed]} {
 }
 check_antennas -report_file $out/final_antennas.rpt
 source $flow_dir/check_supplies.tcl
+# The supply check names its own report: the stage's report is set again
+set report $out/eco_partition.rpt
 
 # CHANGES
 lassign $snapshot start_instances start_nets
@@ -910,6 +949,7 @@ write_verilog $out/final.v
 # EXTRACTED TIMING
 extract_corner_parasitics $rcx_rules final $repair_corners
 report_corner_slack "eco" $report
+report_new_slack "eco"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $report
 report_design_area >> $report

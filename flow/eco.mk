@@ -51,7 +51,8 @@ $(PARTITION_ECO)/views/nsu_partition.lef: $(PARTITION_ECO)/views/views.sha
 			-exit -threads $(THREADS) -log $(PARTITION_ECO)/views/views_$$corner.log flow/views_partition.tcl || exit 1; \
 	done
 
-signoff-partition-eco: $(PARTITION_ECO)/final.gds $(PARTITION_ECO)/synth.v
+# The bench of the ECO'd design reads the vectors that the patched model writes in the copy
+signoff-partition-eco: $(PARTITION_ECO)/final.gds $(PARTITION_ECO)/synth.v $(ECO)/vectors.done
 	$(SIGNOFF) run signoff/nsu_partition_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/partition_eco $(if $(RECORD),--record)
 
 # TOP
@@ -64,7 +65,7 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/gds.sha
 		-rd blocks=$(abspath $(PARTITION_ECO)/views/nsu_partition.lef):$(abspath $(PARTITION_ECO)/final.gds) \
 		-rd out_file=$@ > $(TOP_ECO)/gds.log 2>&1 || (tail $(TOP_ECO)/gds.log; exit 1)
 
-signoff-top-eco: $(TOP_ECO)/final.gds $(TOP)/synth.v
+signoff-top-eco: $(TOP_ECO)/final.gds $(TOP)/synth.v $(ECO)/vectors.done
 	$(SIGNOFF) run signoff/nsu_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top_eco $(if $(RECORD),--record)
 
 # OWN CHECKS OF THE ECO'D LAYOUTS

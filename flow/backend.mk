@@ -99,7 +99,8 @@ $(TOP)/final.gds: $(TOP)/gds.sha
 		-rd blocks=$(abspath $(TOP_VIEWS)/nsu_partition.lef):$(abspath $(PARTITION)/final.gds) \
 		-rd out_file=$@ > $(TOP)/gds.log 2>&1 || (tail $(TOP)/gds.log; exit 1)
 
-signoff-top: $(TOP)/final.gds $(TOP)/synth.v
+# The top's LVS takes the partition as clean only once the partition's own sign-off has passed
+signoff-top: $(TOP)/final.gds $(TOP)/synth.v signoff-partition
 	$(SIGNOFF) run signoff/nsu_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top $(if $(RECORD),--record)
 
 # LAYOUT PICTURES

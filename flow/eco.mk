@@ -56,16 +56,24 @@ signoff-partition-eco: $(PARTITION_ECO)/final.gds $(PARTITION_ECO)/synth.v $(ECO
 	$(SIGNOFF) run signoff/nsu_partition_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/partition_eco $(if $(RECORD),--record)
 
 # TOP
-# The top's routed layout is the one signed off before the ECO; only its GDS is merged again with the changed
-# partition
-$(TOP_ECO)/gds.sha: $(TOP)/eco.odb $(PARTITION_ECO)/final.gds $(PARTITION_ECO)/views/nsu_partition.lef FORCE
-	$(call stamp,$(TOP)/eco.def $(PARTITION_ECO)/views/nsu_partition.lef $(PARTITION_ECO)/final.gds flow/gds.py)
+# The top's routed layout is the one signed off before the ECO: its DEF is read again over the changed
+# partition's abstract into the ECO's own database (flow/top_eco.tcl), and its GDS is merged again with the
+# changed partition
+$(TOP_ECO)/final.sha: $(TOP)/eco.odb $(PARTITION_ECO)/views/nsu_partition.lef FORCE
+	$(call stamp,$(TOP)/eco.def $(PARTITION_ECO)/views/nsu_partition.lef flow/top_eco.tcl $(FLOW_COMMON))
+$(TOP_ECO)/final.odb: $(TOP_ECO)/final.sha
+	TOP_START=$(TOP) DESIGN=nsu_top OUT=$(@D) THREADS=$(THREADS) PARTITION_VIEWS=$(PARTITION_ECO)/views \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(@D)/top_eco.log flow/top_eco.tcl
+
+$(TOP_ECO)/gds.sha: $(TOP_ECO)/final.odb $(PARTITION_ECO)/final.gds $(PARTITION_ECO)/views/nsu_partition.lef FORCE
+	$(call stamp,$(TOP_ECO)/final.def $(PARTITION_ECO)/views/nsu_partition.lef $(PARTITION_ECO)/final.gds flow/gds.py)
 $(TOP_ECO)/final.gds: $(TOP_ECO)/gds.sha
-	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(TOP)/eco.def -rd design=nsu_top \
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(TOP_ECO)/final.def -rd design=nsu_top \
 		-rd blocks=$(abspath $(PARTITION_ECO)/views/nsu_partition.lef):$(abspath $(PARTITION_ECO)/final.gds) \
 		-rd out_file=$@ > $(TOP_ECO)/gds.log 2>&1 || (tail $(TOP_ECO)/gds.log; exit 1)
 
-signoff-top-eco: $(TOP_ECO)/final.gds $(TOP)/synth.v $(ECO)/vectors.done
+# The top's sign-off reads the partition's: its LVS takes the block as clean only once the block has passed
+signoff-top-eco: $(TOP_ECO)/final.gds $(TOP)/synth.v $(ECO)/vectors.done signoff-partition-eco
 	$(SIGNOFF) run signoff/nsu_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top_eco $(if $(RECORD),--record)
 
 # OWN CHECKS OF THE ECO'D LAYOUTS

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/nsu_top/synth.v"
-odb = "build/nsu_top/eco.odb"
+odb = "build/nsu_top_eco/final.odb"
 gds = "build/nsu_top_eco/final.gds"
 
 [[mode]]

@@ -67,9 +67,10 @@ handoff-nsu_top: $(TOP)/final.gds $(TOP)/views/nsu_top.lef
 		$(TOP)/eco_slow.spef,$(TOP)/eco_nominal.spef,$(TOP)/eco_fast.spef,$(TOP)/eco.odb)
 	cp $(TOP)/views/nsu_top.lef $(TOP)/views/nsu_top_{slow,typ,fast}.lib $(HANDOFF)/nsu_top/
 
-# After the ECO the top's layout, netlist and parasitics are the ones before it; its GDS holds the changed
-# partition, and its timing views are written again with the changed partition's views
+# After the ECO the top's layout, netlist and parasitics are the ones before it; its database is read over the
+# changed partition's abstract, its GDS holds the changed partition, and its timing views are written again
+# with the changed partition's views
 handoff-nsu_top_eco: $(TOP_ECO)/final.gds $(TOP_ECO)/views/nsu_top.lef
 	$(call handoff_copy,nsu_top_eco,nsu_top,$(TOP_ECO)/final.gds,$(TOP)/eco.v,\
-		$(TOP)/eco_slow.spef,$(TOP)/eco_nominal.spef,$(TOP)/eco_fast.spef,$(TOP)/eco.odb)
+		$(TOP)/eco_slow.spef,$(TOP)/eco_nominal.spef,$(TOP)/eco_fast.spef,$(TOP_ECO)/final.odb)
 	cp $(TOP_ECO)/views/nsu_top.lef $(TOP_ECO)/views/nsu_top_{slow,typ,fast}.lib $(HANDOFF)/nsu_top_eco/

@@ -1,14 +1,14 @@
-Partition write-back ECO: first layout attempts
-===============================================
+Partition write-back ECO: layout attempts
+=========================================
 
 The write-back ECO (specification, section Write-back ECO) is a stage on the signed-off routed partition,
 ``flow/eco_partition.tcl``, run by ``make eco-partition``. It synthesises the changed write-back alone from
 the patched RTL (``flow/eco_synth.tcl``: 288 cells a lane, 32 of them the write-data registers and one the
 clock gate), keeps each lane's registers and clock gate in place, removes the old logic between the lane's
-result and its SRAM write port, places the new logic in the strip that the floorplan keeps at half density
-beside that port, repairs only the new cells, and routes only the touched nets. All attempts below ran on
-``build/nsu_partition/final.odb`` of the closure run of commit 55817c2 (the partition is byte for byte the
-same at 4d67829), at 4 threads.
+result and its SRAM write port, places the new logic near the strip that the floorplan keeps at half
+density beside that port, and repairs only the new cells. Attempts 1 to 8 ran on
+``build/nsu_partition/final.odb`` of the closure run of commit 55817c2, at 4 threads; attempts 10 to 12 on
+that of the closure run of 4d67829 (the partition is byte for byte the same), at 8 threads.
 
 Every attempt made the same edit::
 
@@ -17,9 +17,10 @@ Every attempt made the same edit::
     eco: lane 1: 326 cells added, strip 641.97 150.75 1326.14 165.87
     eco: 651 cells added, 265 removed, 68 pins joined to the new logic
 
-Repair of the new cells left the start's slack as it was (setup +0.09 ns slow, hold +0.09 ns fast, on
-the start's extracted parasitics and placement estimates for the new nets). None of the attempts reached
-a routed database, so the ECO has no sign-off run yet.
+Attempts 1 to 8 reported the start's slack after repair (setup +0.09 ns slow, hold +0.09 ns fast). That
+figure was wrong: the stage read the start's SPEF over the placement estimate, which left the new nets
+with no parasitics at all, so repair and the report saw the new logic as if it had no wires (attempt 11
+below). None of attempts 1 to 8 reached a routed database.
 
 .. list-table::
    :header-rows: 1
@@ -87,23 +88,79 @@ which makes trials cheap:
 So the cause is not crowding at one place. ``_10817_`` is an old cell on a touched net
 (``gen_lane[0].u_lane/result[34]``, an input of the new write-back), 1.1 um from the via stack of a VSS strap.
 
-A ninth trial, in a session of its own outside the stage (its few commands are not in the repository; the
-stage will take them), took the same database, destroyed the wires of every signal net (37,744)
-with the global routes kept, and routed them all again at 8 threads: 11,321, 2,791, 2,343, 52 and then 0
-violations, in about 20 minutes, with no pin short of an access point. The sign-off command's notes
-on closing (``signoff help closing``) report the same for an ECO on a routed block. Antennas, fill,
-extraction and timing of that database were not run.
+Attempt 9, a trial in a session of its own outside the stage, took the same database, destroyed the
+wires of every signal net (37,744) with the global routes kept, and routed them all again at 8 threads:
+11,321, 2,791, 2,343, 52 and then 0 violations, in about 20 minutes, with no pin short of an access point.
+The sign-off command's notes on closing (``signoff help closing``) report the same for an ECO on a routed
+block. The stage took that route from attempt 10 on.
 
-Next
-----
+Attempts 10 to 12: every wire routed again
+------------------------------------------
 
-* Route the ECO as the ninth trial did: every signal wire destroyed and routed again on the kept global
-  routes, then antennas, fill and extraction. ``nets_rerouted`` then counts every net, which the
-  configuration records without a bound; placement stays frozen.
-* Keep the padding on the database objects, the strap columns blocked and the antenna repair on the
-  global routes, as in attempt 7.
-* Then ``signoff/nsu_partition_eco.toml``, whose ``except`` list is still empty: it takes the 265 removed
-  cells from ``eco_removed.txt`` once a run completes.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
 
-The top's ECO configuration (``signoff/nsu_top_eco.toml``), ``make signoff-eco``, the own checks on the
-ECO'd copies and ``make handoff`` are written and have not been run.
+   * - Attempt
+     - Change
+     - Result
+   * - 10 (the routing of 5989825 on the placement of f885539)
+     - every signal wire destroyed after the antenna repair on the global routes and routed again, 64
+       iterations; padding of three sites, new cells started inside the strip
+     - 0 violations, no antenna violation; extracted slow setup **-1.97 ns** at 59 endpoints, all write
+       data. The lane's cells lay over a disc of about 120 um around the strip's end: the strip ends at
+       x = 697 um in lane 0 and the kept write-data registers lie at x = 722 to 816 um, so every cell
+       started at the strip's end, and legalising the padded cells moved them by up to 113 um. Nets of
+       150 to 315 um, with an ``sg13g2_nand2_1`` driving 0.133 pF at 1.24 ns of slew.
+   * - 11 (5989825)
+     - new cells start inside the box of the strip and the kept registers, one site of padding; three
+       rounds of setup repair, each followed by legalisation
+     - 0 violations; slow setup **-0.42 ns** at 10 endpoints. The worst path (lane 0, ``result[34]`` to
+       ``b_write_data[30]``) spends 2.05 ns in a ladder of five ``sg13g2_buf_1`` that the resizer built
+       on the rounding's select net (35 loads), and its ``nand2_1`` and ``nor2_1`` cells were not sized.
+       Repair saw nothing to do: after the start's SPEF was read, the new nets carried no parasitics, and
+       the write data read +2.63 ns where placement estimates gave +0.03 ns. Its stop test read the same
+       blind figure and ended the rounds after the first.
+   * - 12 (4c7df4d)
+     - every net estimated from placement while the new logic is repaired, and the new logic's 68
+       endpoints (write data and saturation flags) reported on their own; a new net over the fanout limit
+       gets a balanced tree of ``sg13g2_buf_4`` by location (30 buffers)
+     - 0 violations, no antenna violation, 0 cells moved or resized; extracted slow setup **+0.01 ns**
+       (an old clock gate's scan enable, ``gen_lane[0].u_lane/u_mac/u_aligned_gate.u_cell/SCE``), the new
+       logic +0.63 ns; hold +0.09 ns fast, +0.33 ns slow
+
+Attempt 12 ran the stage of commit 4c7df4d without that commit's last line, which only names the stage's
+report again after the supply check (the supply check had taken over the variable, so the report's last
+part went to ``power_grid_VSS.rpt``). The figures of attempt 12, from the stage's log::
+
+    placed       slow  setup WNS    0.39 ns  TNS      0.00 ns  failing     0  (the new logic's 68 endpoints)
+    repaired     slow  setup WNS    0.39 ns  TNS      0.00 ns  failing     0  (the new logic's 68 endpoints)
+    global route slow  setup WNS    1.52 ns  TNS      0.00 ns  failing     0  (the new logic's 68 endpoints)
+    eco          slow  setup WNS    0.01 ns  TNS      0.00 ns  failing     0
+    eco          slow  hold  WNS    0.33 ns  TNS      0.00 ns  failing     0
+    eco          fast  setup WNS    1.32 ns  TNS      0.00 ns  failing     0
+    eco          fast  hold  WNS    0.09 ns  TNS      0.00 ns  failing     0
+    eco          slow  setup WNS    0.63 ns  TNS      0.00 ns  failing     0  (the new logic's 68 endpoints)
+    cells added      744 (fill: 44857 cells taken out, 46420 placed)
+    cells removed    265 (eco_removed.txt)
+    cells moved      0
+    cells resized    0
+    new cells placed lane 0 elsewhere 261, lane 0 start box 45, lane 0 strip 19, lane 1 elsewhere 148, lane 1 start box 178
+    nets rerouted    37824, every routed signal net (124 of them touched by the edit); 742 new nets routed
+
+What the ECO does not meet
+--------------------------
+
+* **Routing only the touched nets.** Every signal wire is routed again, so the ECO's metal differs from
+  the start's everywhere, and the old paths moved: the start's slow setup of +0.09 ns is +0.01 ns after
+  the ECO, at an old endpoint. Cells stay where they were (``cells_moved`` 0), which is what the frozen
+  placement asks.
+* **The strip.** Of the 651 new cells, 19 lie in the strips: 45 and 178 more in the box of each lane's
+  strip and kept registers, and 409 elsewhere, input buffers beside the drivers of the lane's results
+  among them. The strips lie under the SRAMs' write ports, but the write-back's registers and its inputs
+  do not, and the strips are half full. Held to the strip, the new logic missed setup by 1.97 ns
+  (attempt 10).
+* The removed cells are listed under ``[frozen] except`` of ``signoff/nsu_partition_eco.toml``, written
+  by ``scripts/frozen_except.py`` from the stage's ``eco_removed.txt``.
+
+The ECO's sign-off runs and the own checks on the ECO'd top are in the release record.

@@ -245,18 +245,18 @@ fast corners. Figures before the clock tree use ideal clocks.
      - signoff_closure.rst
    * - write-back ECO on the partition of 55817c2, attempts 1 to 3
      - detailed routing, stopped at 92, 73 and 40 violations
-     - +0.09
+     - not measured (the +0.09 read gave the new nets no parasitics)
      - 0
-     - +0.09
+     - not measured
      - 0
      - not run
      - 651 cells added, 265 removed
      - flow_partition_eco.rst
    * - write-back ECO, attempts 4 to 8 (fill out, antennas on global routes, strap columns blocked)
      - detailed routing, DRT-1231 (pin without access point)
-     - +0.09
+     - not measured (the +0.09 read gave the new nets no parasitics)
      - 0
-     - +0.09
+     - not measured
      - 0
      - not run
      - 651 cells added, 265 removed
@@ -269,4 +269,40 @@ fast corners. Figures before the clock tree use ideal clocks.
      - 0
      - not run
      - 651 cells added, 265 removed
+     - flow_partition_eco.rst
+   * - write-back ECO, attempt 10: every signal wire routed again, cells started inside the strip
+     - extraction
+     - -1.97
+     - -51.50
+     - +0.09
+     - 0
+     - 0
+     - 771,996 um2 design area with the SRAMs (65%)
+     - flow_partition_eco.rst
+   * - write-back ECO, attempt 11 (5989825): start box of strip and kept registers, one site of padding
+     - extraction
+     - -0.42
+     - -2.59
+     - +0.09
+     - 0
+     - 0
+     - 771,136 um2 design area with the SRAMs (65%)
+     - flow_partition_eco.rst
+   * - write-back ECO, attempt 12 (4c7df4d): placement estimates for every net, fanout trees on new nets
+     - extraction (again at e2a41ef, the same figures)
+     - +0.01 (new logic +0.63)
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 771,318 um2 design area with the SRAMs (65%)
+     - flow_partition_eco.rst
+   * - partition ECO sign-off on attempt 12, with the frozen vectors by mistake
+     - sign-off, FAIL (bench, coverage, mutants, gatesim, power, ir: the bench read the truncated voltages; record: no row yet)
+     - +0.030
+     - 0
+     - +0.092
+     - 0
+     - 0 (DRC pass)
+     - 578,780 um2 of cells
      - flow_partition_eco.rst

@@ -158,8 +158,9 @@ What the ECO does not meet
 * **The strip.** Of the 651 new cells, 19 lie in the strips: 45 and 178 more in the box of each lane's
   strip and kept registers, and 409 elsewhere, input buffers beside the drivers of the lane's results
   among them. The strips lie under the SRAMs' write ports, but the write-back's registers and its inputs
-  do not, and the strips are half full. Held to the strip, the new logic missed setup by 1.97 ns
-  (attempt 10).
+  do not, and the strips are half full. Started in the strip, with the repair still blind, the new
+  logic missed setup by 1.97 ns (attempt 10); a run that starts it in the strip with the repair as in
+  attempt 12 was not made.
 * The removed cells are listed under ``[frozen] except`` of ``signoff/nsu_partition_eco.toml``, written
   by ``scripts/frozen_except.py`` from the stage's ``eco_removed.txt``.
 

@@ -111,3 +111,12 @@ signoff-eco:
 		THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) || \
 		{ echo "make signoff-eco: a part failed (the errors above name it)"; exit 1; }; \
 	echo "make signoff-eco: every part passed"
+
+# LAYOUT PICTURES AFTER THE ECO
+# Committed to runs/ with the run that made them
+.PHONY: pictures-eco
+pictures-eco: $(PARTITION_ECO)/final.gds $(TOP_ECO)/final.gds
+	$(KLAYOUT) -zz -r flow/picture.py -rd gds_file=$(PARTITION_ECO)/final.gds -rd out_file=runs/nsu_partition_eco_layout.png \
+		-rd width=1500 -rd height=1000
+	$(KLAYOUT) -zz -r flow/picture.py -rd gds_file=$(TOP_ECO)/final.gds -rd out_file=runs/nsu_top_eco_layout.png \
+		-rd width=1500 -rd height=1170

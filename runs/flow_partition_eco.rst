@@ -164,4 +164,6 @@ What the ECO does not meet
 * The removed cells are listed under ``[frozen] except`` of ``signoff/nsu_partition_eco.toml``, written
   by ``scripts/frozen_except.py`` from the stage's ``eco_removed.txt``.
 
-The ECO's sign-off runs and the own checks on the ECO'd top are in the release record.
+The ECO's sign-off runs and the own checks on the ECO'd top are in the release record (Release 1.0: both
+levels and the write-back ECO from an empty build folder): SIGNOFF PASS at both levels, with the partition's
+DEF after the ECO byte for byte that of attempt 12.

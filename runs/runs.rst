@@ -306,3 +306,39 @@ fast corners. Figures before the clock tree use ideal clocks.
      - 0 (DRC pass)
      - 578,780 um2 of cells
      - flow_partition_eco.rst
+   * - release 1.0: partition from an empty folder, make signoff, on c6f9643 (the same DEF as 4d67829)
+     - sign-off, PASS
+     - +0.090
+     - 0
+     - +0.093
+     - 0
+     - 0 (DRC and LVS pass)
+     - 572,842 um2 of cells
+     - release_1.0.rst
+   * - release 1.0: partition after the write-back ECO (the same DEF as attempt 12)
+     - sign-off, PASS, frozen 0 changes outside 265 listed cells
+     - +0.030
+     - 0
+     - +0.092
+     - 0
+     - 0 (DRC and LVS pass)
+     - 578,785 um2 of cells
+     - release_1.0.rst
+   * - release 1.0: top, make signoff, on c6f9643
+     - sign-off, PASS
+     - +0.064
+     - 0
+     - +0.098
+     - 0
+     - 0 (DRC and LVS pass)
+     - 566,975 um2 of cells
+     - release_1.0.rst
+   * - release 1.0: top after the write-back ECO, layout kept
+     - sign-off, PASS, frozen 0 changes
+     - +0.064
+     - 0
+     - +0.098
+     - 0
+     - 0 (DRC and LVS pass)
+     - 566,975 um2 of cells
+     - release_1.0.rst

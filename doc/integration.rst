@@ -8,6 +8,8 @@ These notes give what the top and the chip need to place, clock, reset, test and
 The behaviour at its ports is in the interface document (gaida-nsu interface), section Partition ports, and the commands on the broadcast bus are in the specification, section Step schedule.
 
 Figures read from the build tree are from the run of commit 4d67829, and each names the make target that produced it.
+The release run of commit c6f9643 (release 1.0, ``runs/release_1.0.rst``) rebuilt the same partition byte for byte and gave the same figures before the write-back ECO.
+The figures after the ECO are from the release run and are in section After the write-back ECO.
 Figures that rest on the partition's abstract or Liberty views, or on a typical-only model, are marked as estimates.
 
 Abstract
@@ -410,6 +412,36 @@ The partition's run takes 27.11 mW and feeds each net at its 66 TopMetal1 pin sh
 The top's run takes 124.5 mW, in which each copy counts with the 27.11 mW of the partition's own run, and feeds each net at its 111 TopMetal2 pin shapes.
 Each level stays far inside its share of 1.5%.
 
+After the write-back ECO
+------------------------
+
+The write-back ECO (specification, section Write-back ECO) changes logic inside both lanes of the partition and nothing at its edge.
+The sign-off of the changed partition (``signoff/nsu_partition_eco.toml``) holds its ports, pins, pin order, outline and placement to those of the signed-off partition, with 0 changes in each, so the abstract above stands: ``build/nsu_partition_eco/views/nsu_partition.lef`` has the same size, pins and supply pins.
+The changed partition removes 265 cells (listed under ``[frozen] except``), adds 742, moves and resizes none, and routes every signal wire again, of which the sign-off counts 16,211 nets whose wires differ.
+The top keeps its layout: its ECO database is its routed DEF read over the changed partition's abstract, with 0 changes in netlist, clock tree, placement, pins and outline.
+
+The figures below are from the release run of commit c6f9643, on the changed partition's netlist and parasitics in all four copies.
+
+==============================================  ==========================  ==========================
+Figure                                          Before the ECO              After the ECO
+==============================================  ==========================  ==========================
+Partition setup / hold slack, alone             +0.090 / +0.093 ns          +0.030 / +0.092 ns
+Flat setup / hold slack, both levels            +0.064 / +0.093 ns          +0.031 / +0.093 ns
+Flat recovery / removal slack                   +1.508 / +0.172 ns          +1.440 / +0.172 ns
+Budgets in the four copies                      82 of 82, margin 0.397 ns   82 of 82, margin 0.392 ns
+Flat clk skew, slow / fast                      0.385 / 0.161 ns            0.369 / 0.153 ns
+Partition skew in context, slow / fast          0.326 to 0.328 / 0.137 ns   0.313 to 0.315 / 0.124 ns
+Mean clk latency, slow                          3.275 ns                    3.282 ns
+Top setup / hold slack (estimate)               +0.064 / +0.098 ns          +0.064 / +0.098 ns
+Partition power at the workload (estimate)      27.11 mW                    27.31 mW
+Top power at the workload (estimate)            124.52 mW                   125.33 mW
+Partition / top static IR drop (estimate)       0.076% / 0.059%             0.077% / 0.059%
+==============================================  ==========================  ==========================
+
+Flat slacks, budgets and skews come from ``make check-flat-timing-eco``, ``make check-budgets-eco`` and ``make check-clocks-eco``, the partition's and the top's from ``make signoff-partition-eco`` and ``make signoff-top-eco``.
+The partition's worst setup path after the ECO is an old one (the scan enable of a clock gate in lane 0), whose wires were routed again; the new write-back logic has 0.63 ns of setup slack at the slow corner in the ECO stage's own extraction.
+The reset sequence, the scan chains (3 in each copy, 1,143 to 1,144 registers, checked by ``make check-scan-partition-eco`` and ``make check-scan-top-eco``) and the supply connection are as before the ECO.
+
 Hand-off views
 --------------
 
@@ -417,12 +449,9 @@ Hand-off views
 None of it is committed, and the target rebuilds the layouts that it depends on when they are out of date.
 It ends by printing the number of files in each folder.
 
-The two folders before the ECO were built on the layouts of commit 4d67829 with ``make handoff-nsu_partition handoff-nsu_top``, 11 files each (226 MB and 246 MB), the top's timing views with 264 pin entries and 427 timing groups in the slow view.
-The whole ``make handoff`` has not been run, because its folders after the ECO need the changed partition.
-The layout stage of the write-back ECO (``make eco-partition``) has not yet completed, and no attempt so far has reached a routed database (Partition write-back ECO: first layout attempts, ``runs/flow_partition_eco.rst``).
-The views after the ECO therefore do not exist yet.
-Neither the changed partition's GDS, netlist, parasitics, database, LEF and Liberty nor the top's GDS, LEF and Liberty with the changed partition have been written.
-The table gives what each folder is to hold once the target has run.
+All four folders were built with ``make handoff THREADS=4`` on the build folder of the release run of commit c6f9643, 11 files each: 226 MB for ``nsu_partition``, 230 MB for ``nsu_partition_eco``, 246 MB for ``nsu_top`` and 230 MB for ``nsu_top_eco``.
+The top's slow timing view has 264 pin entries and 427 timing groups before and after the ECO.
+The top's database after the ECO is smaller (42 MB against 59 MB), because it is read from the DEF and so holds no global routes and no parasitics.
 
 ==================  =====================================================  ======================================================
 Folder              Taken from                                             Contents
@@ -436,7 +465,8 @@ nsu_top             the top after its timing ECO                           GDS m
 nsu_partition_eco   the partition after the write-back ECO                 the same set as nsu_partition
 nsu_top_eco         the same top layout                                    GDS merged with the changed partition's GDS, Liberty
                                                                            and LEF written again with the changed partition's
-                                                                           views, netlist, SPEF and database as in nsu_top
+                                                                           views, database read over the changed partition's
+                                                                           abstract, netlist and SPEF as in nsu_top
 ==================  =====================================================  ======================================================
 
 Files are named after the cell (``nsu_partition.gds``, ``nsu_partition_slow.spef``, ``nsu_partition_typ.lib`` and so on).
@@ -444,39 +474,47 @@ The typical SPEF is the extraction with nominal RC.
 Each folder's ``sdc`` holds the case-analysis and constraint files of func and shift.
 Every Liberty view is written with one corner loaded, so that the fast view keeps its own clock-to-output, and without the clock port's driving cell, which would otherwise be counted into every arc.
 
-``make signoff`` runs the sign-off of both levels beside the project's own checks of the final layouts, two parts at a time with ``-k``, and fails if any part failed.
-Its parts are ``signoff-partition``, ``signoff-top``, ``check-floorplan-partition``, ``check-floorplan-top``, ``check-scan-partition``, ``check-scan-top``, ``check-flat-timing``, ``check-budgets``, ``check-clocks`` and ``check-reset-x``.
+``make signoff`` runs every level from RTL to GDS before and after the write-back ECO, the four sign-off runs and the project's own checks of the final layouts, two parts at a time with ``-k``, and fails if any part failed.
+Its parts are ``signoff-partition``, ``signoff-top``, ``check-floorplan-partition``, ``check-floorplan-top``, ``check-scan-partition``, ``check-scan-top``, ``check-flat-timing``, ``check-budgets``, ``check-clocks`` and ``check-reset-x``, then the ECO's parts ``signoff-partition-eco``, ``signoff-top-eco``, ``check-scan-partition-eco``, ``check-scan-top-eco``, ``check-flat-timing-eco``, ``check-budgets-eco``, ``check-clocks-eco`` and ``check-reset-x-eco``.
+Each top sign-off waits for its partition's, because the top's LVS takes the block as clean only once the block has passed.
 With ``RECORD=1`` the sign-off runs also record their figures in ``runs/signoff.csv``.
-``make signoff-eco`` does the same for the layouts after the write-back ECO, with ``signoff-partition-eco``, ``signoff-top-eco`` and the scan, flat timing, budget, clock and reset checks on the changed partition's netlist and parasitics and on the patched RTL.
-Its results go to ``build/signoff/partition_eco``, ``build/signoff/top_eco``, ``build/flat_timing_eco``, ``build/scan_check_eco`` and ``build/reset_x/eco``.
-``make signoff-eco`` has not been run, because the changed partition's layout that it checks does not exist yet, so the layouts after the write-back ECO have no sign-off result.
+``make signoff-eco`` runs the ECO's parts alone.
+The results go to ``build/signoff/``, ``build/flat_timing``, ``build/flat_timing_eco``, ``build/scan_check``, ``build/scan_check_eco`` and ``build/reset_x``.
 
 What was run and what was not
 -----------------------------
 
 ================================  ==========================================================================
-Target                            Result in the run of commit 4d67829
+Target                            Result in the release run of commit c6f9643
 ================================  ==========================================================================
-make signoff-partition            PASS, with no check left unrun
-make signoff-top                  PASS, with no check left unrun
+make signoff-partition            PASS, 29 checks, with no check left unrun
+make signoff-top                  PASS, 30 checks, with no check left unrun
 make check-floorplan-partition    passed
 make check-floorplan-top          passed
 make check-scan-partition         3 chains pass
 make check-scan-top               16 chains pass
-make check-flat-timing            passed at both corners in both modes
-make check-clocks                 passed at both corners in both modes
+make check-flat-timing            28 of 28 passed at both corners in both modes
+make check-clocks                 108 of 108 passed at both corners in both modes
 make check-budgets                82 of 82 passed at both corners in both modes, no pin short
 make check-reset-x                25 checks passed
-make signoff-eco                  not run, the write-back ECO's layout does not exist yet
-make handoff                      nsu_partition and nsu_top built (11 files each), the ECO folders not
+make signoff-partition-eco        PASS, 30 checks, with no check left unrun
+make signoff-top-eco              PASS, 31 checks, with no check left unrun
+make check-scan-partition-eco     3 chains pass
+make check-scan-top-eco           16 chains pass
+make check-flat-timing-eco        28 of 28 passed
+make check-clocks-eco             108 of 108 passed
+make check-budgets-eco            82 of 82 passed, no pin short
+make check-reset-x-eco            25 checks passed on the patched RTL
+signoff run --release             PASS at all four configurations (at bfece59, the record committed)
+make handoff                      all four folders built, 11 files each
 ================================  ==========================================================================
 
-``make signoff`` ran the first ten of these targets and ended with every part passed.
+``make signoff`` ran the first eighteen of these targets and ended with every part passed.
 
-The top's sign-off passed all 30 of the checks that apply to it.
+The top's sign-off passed all 30 of the checks that apply to it, and its ECO configuration all 31.
 Its electrical check passed all 19 items, and no pin is over its capacitance limit at any corner.
 The top's timing ECO (``flow/eco_top.tcl``) put one buffer on the data output ``A_DOUT[8]`` of the column SRAM (``u_column_store.u_sram.u_macro``), and the worst pin of the capacitance check is now ``A_DOUT[19]`` of the descriptor SRAM (``u_descriptor_store.u_sram.u_macro``), with 59.97 fF against the limit of 64 fF at the slow corner.
-The top's timing passed, with a worst setup slack of 0.064 ns at the slow corner and a worst hold slack of 0.098 ns at the fast corner.
+The top's timing passed, with a worst setup slack of 0.064 ns at the slow corner and a worst hold slack of 0.098 ns at the fast corner, before and after the write-back ECO.
 These slacks are estimates, because the top is timed with the partition's Liberty views.
 Its static IR drop is 0.0525% (0.63 mV) on VDD and 0.0586% (0.703 mV) on VSS, against a limit of 1.5% each (section Supply connection and IR drop).
 
@@ -486,5 +524,3 @@ The following figures are estimates.
 - The top's own sign-off timing, which reads the partition's Liberty views as given and so leaves out the paths inside the copies. The flat checks are the reference for every path across the edge.
 - The power and IR drop of both levels, which rest on the typical corner alone, with ideal supplies at each level's pins.
 - Clock slew, which the sign-off judges at the typical corner only.
-
-No figure of the layouts after the write-back ECO is given, because its layout stage has not yet completed.

@@ -5,11 +5,13 @@ It holds the inverse of a 32-node conductance matrix in 32-bit fixed point, appl
 The top level `nsu_top` holds the step control, the register port and two 64x64 SRAMs, and places one hardened partition, `nsu_partition`, four times.
 Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SRAM.
 
-![partition layout](runs/nsu_partition_layout.png)
+![partition layout after the write-back ECO](runs/nsu_partition_eco_layout.png)
 
-![top layout](runs/nsu_top_layout.png)
+![top layout after the write-back ECO](runs/nsu_top_eco_layout.png)
 
-**Status: signed off before the ECO.** From an empty build folder at commit 4d67829, one `make signoff RECORD=1` rebuilt both levels to GDS and gave `SIGNOFF PASS nsu_partition` (29 checks) and `SIGNOFF PASS nsu_top` (30 checks), and every own check of the final layouts passed: floorplans, scan shift through 3 and 16 chains, flat timing with stitched parasitics at both corners and modes (28 of 28), the partition budgets in all four placed copies (82 of 82), the clock targets (108 of 108) and the four-state reset check (25 of 25) (runs/signoff_closure.rst). The RTL was frozen at commit f4550b2 and has changed since only by the design review's D1, D3 and D5 (commit 2193ae9; specification, section RTL freeze). The write-back ECO's function is in eco/ and passes its bench runs; its layout stage has not yet routed clean (runs/flow_partition_eco.rst), so the ECO has no sign-off run, no hand-off views and no release.
+The pictures are of release 1.0 (commit c6f9643), drawn by `flow/picture.py` as `make pictures-eco` does; runs/nsu_partition_layout.png and runs/nsu_top_layout.png show the layouts before the ECO.
+
+**Status: release 1.0 is commit c6f9643, signed off at both levels and on the write-back ECO.** From an empty build folder at that commit, one `make signoff RECORD=1 THREADS=8` rebuilt both levels to GDS, ran the write-back ECO on the routed partition and took the changed partition into the top, and gave `SIGNOFF PASS nsu_partition` (29 checks), `SIGNOFF PASS nsu_partition_eco` (30), `SIGNOFF PASS nsu_top` (30) and `SIGNOFF PASS nsu_top_eco` (31). Every own check of the final layouts passed: the floorplan checks, and before and after the ECO scan shift through 3 and 16 chains, flat timing with stitched parasitics at both corners and modes (28 of 28), the partition budgets in all four placed copies (82 of 82), the clock targets (108 of 108) and the four-state reset check (25 of 25). `signoff run --release` then passed on each of the four configurations, with the run's record committed (commit bfece59; runs/release_1.0.rst). The RTL was frozen at commit f4550b2 and has changed since only by the design review's D1, D3 and D5 (commit 2193ae9; specification, section RTL freeze); the ECO's RTL change is a patch in eco/. Open: the ECO routes every signal wire again rather than only the touched nets, and 19 of its 651 new cells lie in the strips held for it (runs/flow_partition_eco.rst); six mutants survive, three at each level, with no better test written for them yet (runs/release_1.0.rst).
 
 ## Targets
 
@@ -17,35 +19,38 @@ Each figure names the command that made it and the commit of the flow and RTL th
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Step with two events | at most 544 cycles | 512 cycles | testbench `+test=workload` in the sign-off bench of both levels, `make signoff RECORD=1` (4d67829) |
+| Step with two events | at most 544 cycles | 512 cycles | testbench `+test=workload` in the sign-off bench of both levels, `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
 | Step with two events at LANES = 1 | 160 + 768 = 928 cycles | 908 cycles | `scripts/check_lanes1.sh` (635a9ad; before the return merge register of D5) |
-| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | `make signoff RECORD=1` (4d67829) |
-| Top sign-off | SIGNOFF PASS | PASS, 30 checks | `make signoff RECORD=1` (4d67829) |
-| Partition setup and hold, extracted, slow and fast corners | met | setup +0.090 ns, hold +0.093 ns | `make signoff RECORD=1` (4d67829) |
-| Top setup and hold, extracted, slow and fast corners | met | setup +0.064 ns, hold +0.098 ns; +0.07 ns at the slow corner before the timing ECO | `make signoff RECORD=1` (4d67829) |
-| Flat timing across both levels, stitched parasitics, both corners and modes | met | 28 of 28: setup +0.064 ns, hold +0.093 ns, recovery +1.508 ns, removal +0.172 ns | `make check-flat-timing`, `make signoff RECORD=1` (4d67829) |
-| Partition budgets in the four placed copies, both corners and modes | met | 82 of 82, smallest margin 0.397 ns | `make check-budgets`, `make signoff RECORD=1` (4d67829) |
-| Flat clk skew, slow / fast | at most 0.5 ns | 0.385 / 0.161 ns | `make check-clocks`, `make signoff RECORD=1` (4d67829) |
-| Partition skew in context, slow / fast | at most 0.35 ns | 0.326 to 0.328 / 0.137 ns | `make check-clocks`, `make signoff RECORD=1` (4d67829) |
-| Mean clk latency | at most 4.0 ns | 3.275 ns (latest register 3.510 ns) | `make check-clocks`, `make signoff RECORD=1` (4d67829) |
-| Partition clock skew alone | | 0.337 ns | `make signoff RECORD=1` (4d67829) |
-| Spine utilisation, placed (review R11) | at most 70% | 50.3% of a 431 um spine | `make check-floorplan-top`, `make signoff RECORD=1` (4d67829) |
-| Partition outline | 1.5 : 1 at 54%, die at most 1,200,200 um2 | 1,339.68 x 895.86 um, 1,200,166 um2 | `make signoff RECORD=1` (4d67829) |
-| Top die | at most 6,150,800 um2 | 2,739.36 x 2,245.32 um, 6,150,740 um2 | `make signoff RECORD=1` (4d67829) |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Partition setup and hold, extracted, slow and fast corners | met | setup +0.090 ns, hold +0.093 ns | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Top setup and hold, extracted, slow and fast corners | met | setup +0.064 ns, hold +0.098 ns; +0.07 ns at the slow corner before the timing ECO | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Flat timing across both levels, stitched parasitics, both corners and modes | met | 28 of 28: setup +0.064 ns, hold +0.093 ns, recovery +1.508 ns, removal +0.172 ns | `make check-flat-timing`, `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Partition budgets in the four placed copies, both corners and modes | met | 82 of 82, smallest margin 0.397 ns | `make check-budgets`, `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Flat clk skew, slow / fast | at most 0.5 ns | 0.385 / 0.161 ns | `make check-clocks`, `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Partition skew in context, slow / fast | at most 0.35 ns | 0.326 to 0.328 / 0.137 ns | `make check-clocks`, `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Mean clk latency | at most 4.0 ns | 3.275 ns (latest register 3.510 ns) | `make check-clocks`, `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Partition clock skew alone | | 0.337 ns | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Spine utilisation, placed (review R11) | at most 70% | 50.3% of a 431 um spine | `make check-floorplan-top`, `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Partition outline | 1.5 : 1 at 54%, die at most 1,200,200 um2 | 1,339.68 x 895.86 um, 1,200,166 um2 | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Top die | at most 6,150,800 um2 | 2,739.36 x 2,245.32 um, 6,150,740 um2 | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
 | Top channels | at most 40 um | 39.84 um | `make check-floorplan-top` (228f5d5) |
-| Scan chains | under 1,600 flops | partition 1,143 to 1,144; top clk 1,248 to 1,249, clk_csr 79; 16 ports | `make check-floorplan-partition`, `make check-floorplan-top`, `make signoff RECORD=1` (4d67829) |
-| Scan shift through every chain | each chain passes | partition 3 of 3, top 16 of 16 | `make check-scan-partition`, `make check-scan-top`, `make signoff RECORD=1` (4d67829) |
-| No control output unknown after reset (Icarus) | every check | 25 of 25 | `make check-reset-x`, `make signoff RECORD=1` (4d67829) |
-| Partition DRC and LVS | clean | 0 markers, LVS pass | `make signoff RECORD=1` (4d67829) |
-| Top DRC and LVS | clean | 0 markers, LVS pass (partitions and SRAMs as black boxes, each passed on its own) | `make signoff RECORD=1` (4d67829) |
-| Static IR drop, each level | at most 1.5% | partition 0.076%; top 0.059% | `make signoff RECORD=1` (4d67829) |
-| Power at the workload | | partition 27.1 mW; top 124.5 mW | `make signoff RECORD=1` (4d67829) |
-| Mutants caught (partition) | 85% of 30, 70% of 20 control | 100%, 85% | `make signoff RECORD=1` (4d67829) |
-| Mutants caught (top) | 85% of 30, 70% of 20 control | 93.3%, 95% | `make signoff RECORD=1` (4d67829) |
-| Line and branch coverage | 90% | partition 98.96% / 98.45%; top 99.31% / 98.22% | `make signoff RECORD=1` (4d67829) |
-| Partition cells | planned 30,816 (first synthesis; the requirements' 17,000 is an estimate) | 30,815 synthesised, 37,273 placed | `make signoff RECORD=1` (4d67829) |
-| Top cells (own logic) | planned 21,121 (first synthesis) | 22,753 synthesised, 32,498 placed | `make signoff RECORD=1` (4d67829) |
-| Write-back ECO | SIGNOFF PASS on the frozen limits, no cell moved outside the changed logic | not routed: eight attempts stopped at router violations or DRT-1231 | `make eco-partition` (runs/flow_partition_eco.rst) |
+| Scan chains | under 1,600 flops | partition 1,143 to 1,144; top clk 1,248 to 1,249, clk_csr 79; 16 ports | `make check-floorplan-partition`, `make check-floorplan-top`, `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Scan shift through every chain | each chain passes | partition 3 of 3, top 16 of 16 | `make check-scan-partition`, `make check-scan-top`, `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| No control output unknown after reset (Icarus) | every check | 25 of 25 | `make check-reset-x`, `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Partition DRC and LVS | clean | 0 markers, LVS pass | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Top DRC and LVS | clean | 0 markers, LVS pass (partitions and SRAMs as black boxes, each passed on its own) | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Static IR drop, each level | at most 1.5% | partition 0.076%; top 0.059% | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Power at the workload | | partition 27.1 mW; top 124.5 mW | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Mutants caught (partition) | 85% of 30, 70% of 20 control | 100%, 85% | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Mutants caught (top) | 85% of 30, 70% of 20 control | 93.3%, 95% | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Line and branch coverage | 90% | partition 98.96% / 98.45%; top 99.31% / 98.22% | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Partition cells | planned 30,816 (first synthesis; the requirements' 17,000 is an estimate) | 30,815 synthesised, 37,273 placed | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Top cells (own logic) | planned 21,121 (first synthesis) | 22,753 synthesised, 32,498 placed | `make signoff RECORD=1` (4d67829; repeated at c6f9643) |
+| Write-back ECO, partition | SIGNOFF PASS on the frozen limits, no cell moved outside the changed logic | PASS, 30 checks; 742 cells added, 265 removed (all under `except`), 0 moved, 0 resized, 16,211 nets rerouted; setup +0.090 → +0.030 ns, hold +0.093 → +0.092 ns | `make signoff RECORD=1` (c6f9643) |
+| Write-back ECO, top | SIGNOFF PASS on the frozen limits, layout kept | PASS, 31 checks; 0 cells added, removed or moved, 0 nets rerouted; setup +0.064 ns, hold +0.098 ns | `make signoff RECORD=1` (c6f9643) |
+| Own checks after the ECO | as before it | flat 28 of 28 (setup +0.031 ns, hold +0.093 ns, recovery +1.440 ns), budgets 82 of 82 (smallest margin 0.392 ns), clocks 108 of 108 (flat skew 0.369 / 0.153 ns, mean latency 3.282 ns, copies 0.313 to 0.315 / 0.124 ns), scan 3 and 16 chains, reset 25 of 25 | `make signoff RECORD=1` (c6f9643) |
+| Write-back ECO placement | new cells in the strip beside each write port | 19 of 651 in the strips; the rest beside them and beside the inputs' drivers; every signal wire routed again | `make eco-partition` (runs/flow_partition_eco.rst, attempt 12) |
 
 ## Using it
 
@@ -60,12 +65,12 @@ The test command is `make -j 4 ci`, which CI runs through `.ci/run`.
 | `make vectors` | regenerates tests/cases from the bit-exact model |
 | `make place-partition`, `make place-top` | the flow through placement |
 | `make final-partition`, `make eco-top`, `make gds-top` | the flow to the routed database, the top's timing ECO and GDS |
-| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the project's own checks of the final layouts, two parts at a time; fails if any part fails (about 2 h 15 min at THREADS=8; outside CI) |
-| `make eco-partition`, `make signoff-eco` | the write-back ECO on the routed partition, its sign-off at both levels and the own checks on the ECO'd copies (the ECO stage does not route clean yet, runs/flow_partition_eco.rst) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, before and after the ECO, in build/handoff (the two folders before the ECO built on the layouts of 4d67829; the ECO's wait for its layout) |
+| `make signoff` | every level from a clean checkout to GDS before and after the write-back ECO, the four sign-off runs and the project's own checks of the final layouts, two parts at a time; fails if any part fails (2 h 50 min at THREADS=8 on 15 cores for release 1.0; outside CI) |
+| `make eco-partition`, `make signoff-eco` | the write-back ECO on the routed partition (about 17 minutes at THREADS=8), its sign-off at both levels and the own checks on the ECO'd copies |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC by mode and the routed database of both levels, before and after the ECO, in build/handoff (all four folders built on the release build folder of c6f9643, 11 files each) |
 | `make signoff-partition RECORD=1`, `make signoff-top RECORD=1` | a level's sign-off run, writing its figures to runs/signoff.csv |
 | `make check-scan-top`, `make check-flat-timing`, `make check-budgets`, `make check-clocks` | own checks of the final layouts; `FAULT=NAME` plants the fault that each must catch |
-| `make pictures` | the layout pictures in runs/ |
+| `make pictures`, `make pictures-eco` | the layout pictures in runs/, before and after the ECO |
 
 The sign-off command does not trace scan chains, time the two levels flat, compare the levels' budgets or judge skew away from port registers, so the project's own scripts do: `scripts/check_scan.sh`, `scripts/check_flat_timing.sh`, `scripts/check_budgets.sh` and `scripts/check_clocks.sh` (targets in signoff/nsu_top.clocks.toml and signoff/nsu_partition.clocks.toml, from the specification's Clocks section).
 

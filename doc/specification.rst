@@ -571,11 +571,15 @@ saturate        saturation in the solve, then the limits case (each saturation i
 overrun         a stalled current source that forces an overrun, and a wrong column index
 precision       the two cases of section Accuracy
 abort           a load right after a strobe, in front of the step's currents
-csr             register traffic during steps, staged, held and refused descriptor writes, STATUS clears
+csr             register traffic during steps, staged, held and refused descriptor writes, STATUS clears, and
+                a high write to the switch of an aborted step arriving just before and just after the next
+                step picks it again
 reset_main      rst_n alone during a step, a load, every phase of a register transfer and random traffic, and
                 between a lane's saturating sweep and the voltage PULLs that report it
-reset_csr       rst_csr_n alone in every phase of a transfer and in random traffic, both resets together at
-                their own minimum lengths in every phase of a transfer and from random traffic
+reset_csr       rst_csr_n alone in every phase of a transfer and in random traffic, with a request waiting at
+                its end that must be acknowledged on the sixth clk_csr edge after rst_csr_n rises, both
+                resets together at their own minimum lengths in every phase of a transfer and from random
+                traffic
 strobes         zero-event steps back to back, strobes during a load, RUN cleared during a step
 ==============  ======================================================================================
 

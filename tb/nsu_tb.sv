@@ -23,6 +23,7 @@ module nsu_tb;
   localparam logic [6:0] FLAG_INDEX = 7'h04;
   localparam logic [6:0] FLAG_SATURATED = 7'h10;
   localparam logic [6:0] FLAG_REFUSED = 7'h20;
+  localparam logic [6:0] FLAG_ABORTED = 7'h40;
 
   // CLOCKS
 
@@ -770,6 +771,33 @@ module nsu_tb;
       gate_state = {$urandom, $urandom};
     endtask
 
+    // A strobe of a gate word of the scenario's own, for a step whose voltages are not checked.
+    static task automatic strobe_gate_now(logic [63:0] gate, logic [6:0] flags);
+      strobe_records.push_back('{-1, 1'b0, 1'b1, 1'b0, flags});
+      gate_state = gate;
+      gate_strobe = 1'b1;
+      @(negedge clk);
+      gate_strobe = 1'b0;
+      gate_state = {$urandom, $urandom};
+    endtask
+
+    // Strobes so that the first rising edge of clk after the given moment samples the strobe, or the last one
+    // before it when early is set.
+    static task automatic strobe_near(real moment, bit early, logic [63:0] gate, logic [6:0] flags);
+      real rise;
+      forever begin
+        @(negedge clk);
+        rise = $realtime + period_ns / 2.0;
+        if (early ? rise < moment && rise + period_ns > moment : rise > moment && rise - period_ns < moment)
+          break;
+        if (rise > moment + (early ? 0.0 : period_ns)) begin
+          report_error("bench: the strobe came too late for its clk edge");
+          break;
+        end
+      end
+      strobe_gate_now(gate, flags);
+    endtask
+
     static task automatic wait_step_done(int s, int limit);
       int waited;
       waited = 0;
@@ -1107,6 +1135,99 @@ module nsu_tb;
       end
       csr_expect_state(case_final_state, "end of the register run");
       csr_expect(ADDRESS_STEPS, step_count, "end of the register run");
+      run_write_after_abort();
+    endtask
+
+    // HELD WRITES AFTER AN ABORT
+
+    // The step after an aborted step picks the aborted step's switch again while a high write to it arrives. A
+    // request crosses the port's two-stage synchroniser at the second clk edge after the clk_csr edge that samples
+    // it, so a strobe on the first clk edge after that edge puts the write just ahead of the pick, where it is made,
+    // and a strobe one edge earlier puts it just behind, where it is held until the step ends.
+    static task automatic run_write_after_abort();
+      int target;
+      int load_end;
+      int beats;
+      logic [63:0] state;
+      logic [63:0] picked;
+      logic [31:0] data;
+      logic [31:0] status;
+      bit completed;
+      real sampled;
+      real last_beat_time;
+      string what;
+
+      target = -1;
+      for (int d = 0; d < 64 && target < 0; d++)
+        if (case_enable[d] && !case_base[d] && $signed(descriptor_word[d][31:0]) > 0)
+          target = d;
+      if (target < 0) begin
+        report_error($sformatf("bench: case %s enables no switch that BASE leaves open", case_name));
+        finish_run();
+      end
+      picked = 64'd1 << target;
+      ignore_beats = 1'b1;
+      csr_write_word(ADDRESS_CONTROL, 32'h1);
+      csr_write_word(ADDRESS_STATUS, 32'hFFFF_FFFF);
+
+      for (int late = 0; late < 2; late++) begin
+        what = $sformatf("high write to switch %0d just %s the pick of the step after an aborted step", target,
+                         late == 1 ? string'("behind") : string'("ahead of"));
+
+        // aborted step on the switch alone
+        csr_read_word(ADDRESS_STATE_LO, data);
+        state[31:0] = data;
+        csr_read_word(ADDRESS_STATE_HI, data);
+        state[63:32] = data;
+        @(negedge clk);
+        stream_hold.push_back(stream_beat.size());
+        load_end = push_load();
+        push_junk_block();
+        push_junk_block();
+        strobe_gate_now(state ^ picked, FLAG_ABORTED);
+        release_hold();
+        wait_load_done(load_end, "load behind an aborted step");
+        csr_expect_status(FLAG_ABORTED, FLAG_ABORTED, 1'b1, "step aborted by a load");
+        csr_expect_state(case_base, "load behind an aborted step");
+        csr_write_word(ADDRESS_STATUS, {25'b0, FLAG_ABORTED});
+
+        // next step closes it again
+        csr_write_word(8'(2 * target), descriptor_word[target][31:0]);
+        repeat (4) @(posedge clk_csr);
+        beats = 0;
+        last_beat_time = 1.0e18;
+        fork
+          csr_transfer(1'b1, 8'(2 * target + 1), descriptor_word[target][63:32], data, completed);
+          begin
+            @(posedge csr_req);
+            sampled = $realtime + CSR_PERIOD / 2.0;
+            strobe_near(sampled, late == 1, case_base ^ picked, FLAG_SATURATED);
+            while (beats < 16) begin
+              @(posedge clk);
+              if (volt_valid)
+                beats++;
+            end
+            last_beat_time = $realtime;
+          end
+        join
+        repeat (20) @(negedge clk);
+
+        if (!completed)
+          report_error($sformatf("%s was not completed", what));
+        else if (late == 0 && csr_ack_time > sampled + 3.5 * CSR_PERIOD + 1.0)
+          report_error($sformatf("%s was held: csr_ack seen %0.3f ns after the edge that sampled the request, %s", what,
+                                 csr_ack_time - sampled, "expected on the third clk_csr edge"));
+        else if (late == 1 && csr_ack_time < last_beat_time)
+          report_error($sformatf("%s was acknowledged before the step ended", what));
+        csr_expect_state(case_base ^ picked, {what, ", then"});
+        csr_read_word(ADDRESS_STATUS, status);
+        if (((status[6:0] & FLAG_REFUSED) != '0) != (late == 1))
+          report_error($sformatf("%s: STATUS REFUSED is %0d, expected %0d", what, status[5], late));
+        csr_expect(8'(2 * target), descriptor_word[target][31:0], what);
+        csr_expect(8'(2 * target + 1), descriptor_word[target][63:32], what);
+        csr_write_word(ADDRESS_STATUS, 32'hFFFF_FFFF);
+      end
+      ignore_beats = 1'b0;
     endtask
 
     // Reads every register that a main reset clears.
@@ -1128,6 +1249,16 @@ module nsu_tb;
       csr_read_word(address, unused);
       cycles = int'(($realtime - csr_request_time) / CSR_PERIOD);
       $display("a register transfer takes %0d clk_csr cycles", cycles);
+    endtask
+
+    // Counts the clk_csr edges from now to the one that raises csr_ack.
+    static task automatic count_acknowledge_edges(output int edges);
+      edges = 0;
+      while (!csr_ack && edges < 40) begin
+        @(posedge clk_csr);
+        #(0.001);
+        edges++;
+      end
     endtask
 
     // Reset points in a transfer: each clk_csr cycle after the request rises, then the rise of csr_ack, the fall
@@ -1410,6 +1541,7 @@ module nsu_tb;
 
     static task automatic run_reset_csr();
       int transfer_cycles;
+      int edges;
       int spare;
       logic [31:0] data;
       logic [31:0] low;
@@ -1476,6 +1608,39 @@ module nsu_tb;
       csr_expect(ADDRESS_ENABLE_LO, case_enable[31:0], "ENABLE_LO after rst_csr_n");
       csr_expect(ADDRESS_CONTROL, 32'h1, "CONTROL after rst_csr_n");
       check_case_end("steps through rst_csr_n");
+
+      // rst_csr_n at every point of a transfer, then a waiting request
+      scale = {27'b0, case_scale};
+      for (int k = 0; k <= transfer_cycles + 4; k++) begin
+        value = 5'(k + 11);
+        fork
+          csr_transfer(k % 2 == 0, ADDRESS_SCALE, {27'b0, value}, data, completed);
+          begin
+            wait_reset_point(k, transfer_cycles);
+            assert_csr_reset();
+            #(csr_reset_minimum);
+            rst_csr_n = 1'b1;
+          end
+        join
+        csr_start_now = 1'b1;
+        fork
+          csr_read_word(ADDRESS_SCALE, data);
+          count_acknowledge_edges(edges);
+        join
+        // Whatever the reset met, the port leaves it at the second clk_csr edge after rst_csr_n rises, samples the
+        // request at the third and raises csr_ack on the sixth.
+        if (edges != 6)
+          report_error($sformatf("first access after rst_csr_n at point %0d: csr_ack rose on clk_csr edge %0d %s", k,
+                                 edges, "after the release, expected 6"));
+        if (k % 2 == 0 && !(data == scale || data == {27'b0, value}))
+          report_error($sformatf("write met by rst_csr_n at point %0d left SCALE %08h, expected %08h or %08h", k, data,
+                                 scale, {27'b0, value}));
+        if (k % 2 == 1 && data != scale)
+          report_error($sformatf("read met by rst_csr_n at point %0d, then SCALE reads %08h, expected %08h", k, data,
+                                 scale));
+        scale = data;
+      end
+      csr_write_word(ADDRESS_SCALE, {27'b0, case_scale});
 
       // rst_csr_n alone from a random state, while the clk domain goes on
       run_random_traffic(1'b0, "rst_csr_n alone");

@@ -37,6 +37,33 @@ $(PARTITION_ECO)/eco.sha: $(ECO_START)/final.odb $(PARTITION_ECO)/writeback.blif
 $(PARTITION_ECO)/final.odb: $(PARTITION_ECO)/eco.sha
 	ECO_START=$(ECO_START) $(call openroad,nsu_partition,eco_partition)
 
+# HELD-WIRING VARIANT
+# The same edit with the new cells started in the strips and held there by a region, and only the changed
+# nets routed again, against every other net's wiring held as special shapes (flow/eco_held_route.tcl). Its
+# router has not yet finished clean (Partition write-back ECO: layout attempts, attempts 13 to 20), so it
+# builds in a folder of its own and make signoff does not use it.
+PARTITION_ECO_HELD := $(BUILD)/nsu_partition_eco_held
+ECO_HELD_STAGE := flow/eco_held_partition.tcl flow/eco_held_route.tcl flow/eco_held_splice.py flow/eco_held_finish.tcl
+.PHONY: eco-partition-held
+eco-partition-held: $(PARTITION_ECO_HELD)/final.odb
+
+$(PARTITION_ECO_HELD)/eco.sha: $(ECO_START)/final.odb $(PARTITION_ECO)/writeback.blif FORCE
+	$(call stamp,$(ECO_START)/final.odb $(ECO_START)/final.def $(ECO_START)/final_slow.spef \
+		$(ECO_START)/final_fast.spef $(PARTITION_ECO)/writeback.blif $(ECO_HELD_STAGE) $(BACKEND_COMMON))
+$(PARTITION_ECO_HELD)/final.odb: $(PARTITION_ECO_HELD)/eco.sha
+	cp $(PARTITION_ECO)/writeback.blif $(@D)/
+	ECO_START=$(ECO_START) $(call openroad,nsu_partition,eco_held_partition)
+	rm -f $(@D)/eco_release_extra.txt
+	for session in 1 2 3 4; do \
+		$(call openroad,nsu_partition,eco_held_route) && break; \
+		[ $$session -lt 4 ] || exit 1; \
+	done
+	python3 flow/eco_held_splice.py --nets $(@D)/eco_routed_nets.txt --start $(ECO_START)/final.def \
+		--placed $(@D)/eco_placed.def --routed $(@D)/eco_routed.def --out $(@D)/eco_joined.def
+	$(call openroad,nsu_partition,eco_held_finish)
+	python3 flow/eco_held_splice.py --nets $(@D)/eco_routed_nets.txt --start $(ECO_START)/final.def \
+		--check $(@D)/final.def
+
 $(PARTITION_ECO)/gds.sha: $(PARTITION_ECO)/final.odb FORCE
 	$(call stamp,$(PARTITION_ECO)/final.def flow/gds.py)
 $(PARTITION_ECO)/final.gds: $(PARTITION_ECO)/gds.sha

@@ -148,19 +148,122 @@ part went to ``power_grid_VSS.rpt``). The figures of attempt 12, from the stage'
     new cells placed lane 0 elsewhere 261, lane 0 start box 45, lane 0 strip 19, lane 1 elsewhere 148, lane 1 start box 178
     nets rerouted    37824, every routed signal net (124 of them touched by the edit); 742 new nets routed
 
+Attempts 13 to 20: only the changed nets routed again
+------------------------------------------------------
+
+These attempts try to keep every untouched net's wires and vias and to route only the nets that the edit
+changed. They run as a variant of the stage in a folder of its own, ``make eco-partition-held``, in four
+steps:
+
+* ``flow/eco_held_partition.tcl`` edits, places and repairs as the stage does, then destroys the wires of
+  the nets whose pins changed and writes ``eco_placed.def`` with the list of nets to route.
+* ``flow/eco_held_route.tcl`` reads that DEF in a session of its own. Every held net becomes a special net,
+  with its wires and vias as special shapes, which the router keeps as fixed obstructions, and the router
+  routes the rest.
+* ``flow/eco_held_splice.py`` takes the routed nets' wiring, and any new antenna diode, into the edited DEF.
+  It checks each held net's wiring against the start's DEF, byte for byte.
+* ``flow/eco_held_finish.tcl`` reads the result, places fill in the holes, and checks and extracts it.
+
+The special shapes were checked against the real wires once. We converted all 37,229 routed signal nets of
+the start's DEF and streamed both DEFs. KLayout's XOR of every layer was then empty (0 shapes on Metal1 to
+TopMetal2 and on every via layer). The edit session ran at 4 threads and the routing sessions at 8, on the
+start of 4d67829 (``build/nsu_partition/final.odb``).
+
+**The cause of the jump in attempts 4 to 8.** We read the router's report on attempt 12's
+``eco_placed.odb``, which holds the database as it was before detailed routing. 648 of the 651 new nets
+already had wires there. Their points lie at the centres of the global-routing cells, 7.2 um apart, for
+example ``eco_net_580_Y`` on Metal3 at y = 313.2 um from x = 687.6 to 752.4 um. Some points lie off the
+track grid, such as x = 686.867 um. These wires are what ``repair_antennas`` builds from the global routes
+to check them, and it leaves them in place. The router then reads them as real wiring. One pass on that
+database went from 0 to 30,665 violations between 20% and 30% of its progress, and then stopped with
+DRT-1231 at two new cells (``eco_489/A2``, ``eco_340/Y``). Attempt 8's breakdown shows these wires: 18,591
+shorts on Metal2 and 1,994 off-grid markers on Metal1 to Metal3.
+
+Attempt 4 moved the antenna repair onto the global routes, which causes the jump. The fill does not: it
+was taken out in the same attempt, but the partition's own routing ran with no fill in place. From attempt
+9 on every wire was destroyed after the repair, which removed these wires as well. The variant repairs
+antennas on the detailed wires only. It locks every cell while the repair legalises a diode, because in
+its first run the legaliser was free to move start cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Attempt
+     - Change
+     - Result
+   * - 13
+     - New cells started in the strip (13a) or in the box of strip and kept registers (13b). Fill taken out
+       only in windows of 20 um by five rows around each new cell and in the start area, ahead of each
+       legalisation.
+     - Placed slow setup of the new logic: **-2.44 ns** (13a) and **-2.36 ns** (13b). The cells piled at the
+       edge of their area, and the legaliser took the nearest free sites outside it. It moved 282 and 194
+       cells by more than 50 um, the largest by 195 and 211 um. Repair then stopped on ODB-0362/0372: the
+       fill that was to be taken out was held, and so were its supply nets.
+   * - 14
+     - Each lane's cells held in their start area by a region while they are legalised (``dbRegion`` and
+       ``dbGroup``). Fanout-tree and repair buffers join the region they start in. The kept registers and
+       clock gates are no longer held, because ``repair_design`` stopped with RSZ-3006 on a held load. A
+       kept cell that repair resizes gets its master back (none was resized).
+     - Placed slow setup of the new logic after repair (placement estimates): **+0.25 ns** from the
+       strip, **+0.29 ns** from the box. Each lane's logic stays in its strip, so the strips can take
+       it, and we kept the strip start. 953 nets to route (124 old nets touched, 829 new).
+   * - 15
+     - ``flow/eco_held_route.tcl`` as first written. The held nets become special, and only the 953
+       changed nets are routed globally and in detail.
+     - 6,101 violations after the first pass, 769 after 8 iterations. Of the 673 read, 639 were Metal2
+       shorts between a held net and a routed one, 0.2 by 0.29 um: a new cell's pin via under a held wire
+       that runs over the cell.
+   * - 16
+     - A held net with Metal1 or Metal2 shapes over a new cell (its footprint widened by 0.3 um) is
+       released and routed with the changed nets (695 nets).
+     - 129 violations after 10 iterations: 100 Metal2 spacing markers and 9 shorts between a held net
+       and a released one.
+   * - 17
+     - Release rounds inside the routing session: the nets of each remaining violation lose their wires
+       and are routed again, with a second global route, and then with none. Global routing run before
+       the release instead of after it.
+     - The second global route left the released nets without guides (DRT-0218). Run before the release,
+       global routing gave no guides to the nets that still had wires, and the router left all 695 of them
+       unrouted without a message. The 7 violations it reported were therefore not a result. An
+       incremental global route with each net's pin taken off and put back stopped the router with
+       DRT-0053.
+   * - 18
+     - The release ahead of global routing, so that every released net gets guides. Where violations
+       remain, every held net within 2 um of one is written to a release list, and the make recipe starts
+       the routing session again, four times at most.
+     - First session: 1,648 nets routed, 111 violations after 16 iterations, and 222 after the route
+       that follows the antenna repair's one diode (121 of them distinct); 899 held nets released for the
+       next session. Second session: 2,547 nets routed, **99 violations** after 12 iterations. We stopped
+       it there: each session takes about 15 minutes at 8 threads, and the count had fallen by 12.
+
+The variant therefore misses routing only the changed nets in three different attempts (15, 16 and 18).
+Its best figure is 99 violations with 2,547 of 37,793 nets routed (attempt 18, second session). The
+first session's report holds 206 Metal2 spacing markers of a via pad's size among its 222, and 16 shorts
+on Metal2 and Metal4. Why the router leaves them was not found. The stage (``make eco-partition``) stays as
+in release 1.0 and routes every signal wire again.
+
 What the ECO does not meet
 --------------------------
 
 * **Routing only the touched nets.** Every signal wire is routed again, so the ECO's metal differs from
   the start's everywhere, and the old paths moved: the start's slow setup of +0.09 ns is +0.01 ns after
   the ECO, at an old endpoint. Cells stay where they were (``cells_moved`` 0), which is what the frozen
-  placement asks.
+  placement asks. The variant that holds the untouched wiring missed in three attempts, with 99
+  violations at best (attempts 13 to 20). No goal on ``nets_rerouted`` is set, because the stage routes
+  every net again: the sign-off counts 16,211.
 * **The strip.** Of the 651 new cells, 19 lie in the strips: 45 and 178 more in the box of each lane's
   strip and kept registers, and 409 elsewhere, input buffers beside the drivers of the lane's results
   among them. The strips lie under the SRAMs' write ports, but the write-back's registers and its inputs
   do not, and the strips are half full. Started in the strip, with the repair still blind, the new
-  logic missed setup by 1.97 ns (attempt 10); a run that starts it in the strip with the repair as in
-  attempt 12 was not made.
+  logic missed setup by 1.97 ns (attempt 10). With attempt 12's repair and a region per lane, the new
+  logic started in the strip meets setup at placement (+0.25 ns, attempt 14). That placement has not
+  been routed clean, because it belongs to the variant whose routing misses.
+* **Cells added.** The stage counts 744 cells added where the sign-off counts 742. 651 come from the new
+  netlist, with 30 fanout-tree buffers and 61 repair buffers, which makes 742. The other two are the
+  antenna diodes ``ANTENNA_8`` and ``ANTENNA_9``, inserted by the stage's antenna repair on the global
+  routes and after detailed routing. Both appear in the sign-off's layout listing, which leaves them out
+  of ``cells_added``. The variant's report gives both figures.
 * The removed cells are listed under ``[frozen] except`` of ``signoff/nsu_partition_eco.toml``, written
   by ``scripts/frozen_except.py`` from the stage's ``eco_removed.txt``.
 

@@ -342,3 +342,48 @@ fast corners. Figures before the clock tree use ideal clocks.
      - 0 (DRC and LVS pass)
      - 566,975 um2 of cells
      - release_1.0.rst
+   * - write-back ECO, attempt 13: strip (13a) or box (13b) start, fill out only around new cells
+     - placement
+     - -2.44 / -2.36 (new logic)
+     - -62.68 / -64.61
+     - +0.06
+     - not run
+     - not run
+     - not kept
+     - flow_partition_eco.rst
+   * - write-back ECO, attempt 14: each lane held in its start area by a region, kept registers free
+     - repair (placement estimates)
+     - +0.25 strip, +0.29 box (new logic)
+     - 0
+     - +0.06
+     - not run
+     - not run
+     - not kept
+     - flow_partition_eco.rst
+   * - write-back ECO, attempt 15: held nets special, 953 changed nets routed
+     - detailed routing, stopped after 8 iterations
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 769
+     - not kept
+     - flow_partition_eco.rst
+   * - write-back ECO, attempt 16: held nets over new cells released (695)
+     - detailed routing, 10 iterations
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 129
+     - not kept
+     - flow_partition_eco.rst
+   * - write-back ECO, attempt 18: release ahead of global routing, held nets near violations released by session
+     - detailed routing, second session stopped after 12 iterations
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 111, then 99 (2,547 nets routed)
+     - not kept
+     - flow_partition_eco.rst

@@ -109,5 +109,6 @@ equal the unmutated ones. For 107 they differ only in ``u_partition0``'s ``ret_d
   ``clk`` that stops a load in rows 16 to 19 can leave a wrong word, but the specification holds the SRAM
   invalid until the next load.
 
-Not run: the gate-level runs of the new checks. They depend on exact edge timing at the nominal clocks,
-and the next full sign-off runs them on the netlists.
+The new checks also pass at gate level. At commit 6cacb44, ``signoff run CONFIG --only design,bench,gatesim``
+passed on the netlists of release 1.0's build folder for all four configurations, 24 of 24 items each
+(the ECO's bench is the patched copy that ``make eco-vectors`` writes).

@@ -240,8 +240,13 @@ its first run the legaliser was free to move start cells.
 The variant therefore misses routing only the changed nets in three different attempts (15, 16 and 18).
 Its best figure is 99 violations with 2,547 of 37,793 nets routed (attempt 18, second session). The
 first session's report holds 206 Metal2 spacing markers of a via pad's size among its 222, and 16 shorts
-on Metal2 and Metal4. Why the router leaves them was not found. The stage (``make eco-partition``) stays as
-in release 1.0 and routes every signal wire again.
+on Metal2 and Metal4. 108 of its 121 distinct places lie on an old cell and none on a new one, and in 212
+of the 222 markers the two nets share a cell. So the markers sit between two pins of one old cell, one on
+a net that is routed again and one on a held net. The router picks a new access via for the first pin,
+and that via does not fit beside the held net's via on the second. Each net that is released to clear one
+marker brings such pins at its other cells, which is why the count falls so slowly. Keeping a routed
+net's old pin vias, or releasing whole cells, are the next things to try. The stage (``make
+eco-partition``) stays as in release 1.0 and routes every signal wire again.
 
 What the ECO does not meet
 --------------------------

@@ -237,6 +237,15 @@ its first run the legaliser was free to move start cells.
        next session. Second session: 2,547 nets routed, **99 violations** after 12 iterations. We stopped
        it there: each session takes about 15 minutes at 8 threads, and the count had fallen by 12.
 
+A last trial (attempt 19) took the variant's edit and placement and followed them with the stage's own
+routing, which destroys every signal wire and routes it again. It ran from a scratch copy of
+``flow/eco_partition.tcl`` made of the two committed parts, which is not committed itself. Started in the
+strips, the new logic routed clean: 11,784 violations after the first pass, 63 after the fourth iteration,
+and 0 after the fifth. One antenna diode then took one more route to 0. The run stopped in
+``filler_placement -prefix ECO_FILL_``, which spent more than 15 minutes on one thread in
+``dbInst::create``'s name lookup and was ended there. So the strip start has no extracted figure yet. The
+variant's last step places fill with the same call.
+
 The variant therefore misses routing only the changed nets in three different attempts (15, 16 and 18).
 Its best figure is 99 violations with 2,547 of 37,793 nets routed (attempt 18, second session). The
 first session's report holds 206 Metal2 spacing markers of a via pad's size among its 222, and 16 shorts

@@ -387,3 +387,12 @@ fast corners. Figures before the clock tree use ideal clocks.
      - 111, then 99 (2,547 nets routed)
      - not kept
      - flow_partition_eco.rst
+   * - write-back ECO, attempt 19: the variant's strip start with every signal wire routed again (script not committed)
+     - detailed routing; stopped in fill placement
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 0
+     - not kept
+     - flow_partition_eco.rst

@@ -40,7 +40,7 @@ $(PARTITION_ECO)/final.odb: $(PARTITION_ECO)/eco.sha
 # HELD-WIRING VARIANT
 # The same edit with the new cells started in the strips and held there by a region, and only the changed
 # nets routed again, against every other net's wiring held as special shapes (flow/eco_held_route.tcl). Its
-# router has not yet finished clean (Partition write-back ECO: layout attempts, attempts 13 to 20), so it
+# router has not yet finished clean (Partition write-back ECO: layout attempts, attempts 13 to 19), so it
 # builds in a folder of its own and make signoff does not use it.
 PARTITION_ECO_HELD := $(BUILD)/nsu_partition_eco_held
 ECO_HELD_STAGE := flow/eco_held_partition.tcl flow/eco_held_route.tcl flow/eco_held_splice.py flow/eco_held_finish.tcl

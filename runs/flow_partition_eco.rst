@@ -148,7 +148,7 @@ part went to ``power_grid_VSS.rpt``). The figures of attempt 12, from the stage'
     new cells placed lane 0 elsewhere 261, lane 0 start box 45, lane 0 strip 19, lane 1 elsewhere 148, lane 1 start box 178
     nets rerouted    37824, every routed signal net (124 of them touched by the edit); 742 new nets routed
 
-Attempts 13 to 20: only the changed nets routed again
+Attempts 13 to 19: only the changed nets routed again
 ------------------------------------------------------
 
 These attempts try to keep every untouched net's wires and vias and to route only the nets that the edit
@@ -264,7 +264,7 @@ What the ECO does not meet
   the start's everywhere, and the old paths moved: the start's slow setup of +0.09 ns is +0.01 ns after
   the ECO, at an old endpoint. Cells stay where they were (``cells_moved`` 0), which is what the frozen
   placement asks. The variant that holds the untouched wiring missed in three attempts, with 99
-  violations at best (attempts 13 to 20). No goal on ``nets_rerouted`` is set, because the stage routes
+  violations at best (attempts 13 to 19). No goal on ``nets_rerouted`` is set, because the stage routes
   every net again: the sign-off counts 16,211.
 * **The strip.** Of the 651 new cells, 19 lie in the strips: 45 and 178 more in the box of each lane's
   strip and kept registers, and 409 elsewhere, input buffers beside the drivers of the lane's results

@@ -15,7 +15,7 @@ The picture is the top of release 1.0 (commit c6f9643) after the write-back ECO,
 
 - The testbench has two more checks, in its runs `csr` and `reset_csr`. They catch one of the six mutants that survived release 1.0, so the top's control mutants are now 20 of 20. The other five stay listed: reading the RTL shows that they change no port that the bench sees (runs/mutants_release_1.0_survivors.rst, `signoff run --only design,bench,mutants,coverage` at 541f4bb).
 - The partition ECO's sign-off also keeps the clock tree frozen (`signoff run --only frozen` on release 1.0's ECO database: 7 of 7 items).
-- `make eco-partition-held` builds a variant of the ECO that holds every untouched net's wiring and routes only the changed nets. It starts the new cells in the strips, where they meet setup at placement (+0.25 ns). Its router has not finished clean in three attempts: the best run left 99 violations with 2,547 of 37,793 nets routed (runs/flow_partition_eco.rst, attempts 13 to 20), so `make signoff` does not use it. The miss stands in signoff/pending as `eco_changed_nets_only`.
+- `make eco-partition-held` builds a variant of the ECO that holds every untouched net's wiring and routes only the changed nets. It starts the new cells in the strips, where they meet setup at placement (+0.25 ns). Its router has not finished clean in three attempts: the best run left 99 violations with 2,547 of 37,793 nets routed (runs/flow_partition_eco.rst, attempts 13 to 19), so `make signoff` does not use it. The miss stands in signoff/pending as `eco_changed_nets_only`.
 
 No `make signoff` has been run on main since these changes. Release 1.1 (one such run from an empty build folder and `signoff run --release` at one commit) is still to be made.
 
@@ -57,7 +57,7 @@ Each figure names the command that made it and the commit of the flow and RTL th
 | Write-back ECO, top | SIGNOFF PASS on the frozen limits, layout kept | PASS, 31 checks; 0 cells added, removed or moved, 0 nets rerouted; setup +0.064 ns, hold +0.098 ns | `make signoff RECORD=1` (c6f9643) |
 | Own checks after the ECO | as before it | flat 28 of 28 (setup +0.031 ns, hold +0.093 ns, recovery +1.440 ns), budgets 82 of 82 (smallest margin 0.392 ns), clocks 108 of 108 (flat skew 0.369 / 0.153 ns, mean latency 3.282 ns, copies 0.313 to 0.315 / 0.124 ns), scan 3 and 16 chains, reset 25 of 25 | `make signoff RECORD=1` (c6f9643) |
 | Write-back ECO placement | new cells in the strip beside each write port | 19 of 651 in the strips; the rest beside them and beside the inputs' drivers; every signal wire routed again | `make eco-partition` (runs/flow_partition_eco.rst, attempt 12) |
-| Write-back ECO on the changed nets only | untouched wiring kept | not met: the held-wiring variant starts the new logic in the strips (+0.25 ns placed) but leaves 99 router violations at best, with 2,547 nets routed | `make eco-partition-held` (runs/flow_partition_eco.rst, attempts 13 to 20, 38b74a8) |
+| Write-back ECO on the changed nets only | untouched wiring kept | not met: the held-wiring variant starts the new logic in the strips (+0.25 ns placed) but leaves 99 router violations at best, with 2,547 nets routed | `make eco-partition-held` (runs/flow_partition_eco.rst, attempts 13 to 19, 38b74a8) |
 
 ## Using it
 

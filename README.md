@@ -13,7 +13,7 @@ The picture is the top of release 1.0 (commit c6f9643) after the write-back ECO,
 
 **Since release 1.0, main is not yet signed off as a release.** The design, its stage scripts and the ECO stage that `make signoff` runs are those of release 1.0. Three things changed:
 
-- The testbench has two more checks, in its runs `csr` and `reset_csr`. They catch one of the six mutants that survived release 1.0, so the top's control mutants are now 20 of 20. The other five stay listed: reading the RTL shows that they change no port that the bench sees (runs/mutants_release_1.0_survivors.rst, `signoff run --only design,bench,mutants,coverage` at 541f4bb).
+- The testbench has two more checks, in its runs `csr` and `reset_csr`. They catch one of the six mutants that survived release 1.0, so the top's control mutants are now 20 of 20. The other five stay listed: reading the RTL shows that they change no port that the bench sees (runs/mutants_release_1.0_survivors.rst, `signoff run --only design,bench,mutants,coverage` at 541f4bb). The new checks pass at gate level in all four configurations (`--only design,bench,gatesim` at 6cacb44).
 - The partition ECO's sign-off also keeps the clock tree frozen (`signoff run --only frozen` on release 1.0's ECO database: 7 of 7 items).
 - `make eco-partition-held` builds a variant of the ECO that holds every untouched net's wiring and routes only the changed nets. It starts the new cells in the strips, where they meet setup at placement (+0.25 ns). Its router has not finished clean in three attempts: the best run left 99 violations with 2,547 of 37,793 nets routed (runs/flow_partition_eco.rst, attempts 13 to 19), so `make signoff` does not use it. The miss stands in signoff/pending as `eco_changed_nets_only`. With every wire routed again instead, the strip start routed clean (attempt 19), but that trial stopped in fill placement before extraction, so the stage still starts the new cells as in release 1.0.
 

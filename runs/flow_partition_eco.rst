@@ -243,8 +243,11 @@ routing, which destroys every signal wire and routes it again. It ran from a scr
 strips, the new logic routed clean: 11,784 violations after the first pass, 63 after the fourth iteration,
 and 0 after the fifth. One antenna diode then took one more route to 0. The run stopped in
 ``filler_placement -prefix ECO_FILL_``, which spent more than 15 minutes on one thread in
-``dbInst::create``'s name lookup and was ended there. So the strip start has no extracted figure yet. The
-variant's last step places fill with the same call.
+``dbInst::create``'s name lookup and was ended there. A second run with the default prefix stopped in the
+same place after more than 20 minutes. In release 1.0 the stage took every fill cell out first, and fill
+placement then took no noticeable time, so filling holes among some 42,000 kept fill cells is what is slow.
+The strip start has no extracted figure yet. The variant's last step places fill with the same call, so
+it needs the same change (all fill out and placed again, or holes filled by the stage itself).
 
 The variant therefore misses routing only the changed nets in three different attempts (15, 16 and 18).
 Its best figure is 99 violations with 2,547 of 37,793 nets routed (attempt 18, second session). The

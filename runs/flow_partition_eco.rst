@@ -245,7 +245,7 @@ and 0 after the fifth. One antenna diode then took one more route to 0. The run 
 ``filler_placement -prefix ECO_FILL_``, which spent more than 15 minutes on one thread in
 ``dbInst::create``'s name lookup and was ended there. A second run with the default prefix stopped in the
 same place after more than 20 minutes. In release 1.0 the stage took every fill cell out first, and fill
-placement then took no noticeable time, so filling holes among some 42,000 kept fill cells is what is slow.
+placement then took no noticeable time, so filling holes among the 39,869 fill cells that were kept (44,857 less 4,988 taken out) is what is slow.
 The strip start has no extracted figure yet. The variant's last step places fill with the same call, so
 it needs the same change (all fill out and placed again, or holes filled by the stage itself).
 

@@ -396,3 +396,12 @@ fast corners. Figures before the clock tree use ideal clocks.
      - 0
      - not kept
      - flow_partition_eco.rst
+   * - release 1.1: make signoff from an empty folder on 70b0f5e, all four configurations (the same DEF files as release 1.0)
+     - sign-off, PASS at all four; --release PASS at all four
+     - +0.090 / +0.030 / +0.064 / +0.064
+     - 0
+     - +0.093 / +0.092 / +0.098 / +0.098
+     - 0
+     - 0 (DRC and LVS pass)
+     - as release 1.0
+     - release_1.1.rst

@@ -26,7 +26,7 @@ CI_CORES ?= 4
 ci: ci-model ci-bench-partition ci-bench-top ci-partition ci-early-partition ci-early-top ci-lanes1 ci-reset-x
 
 ci-model:
-	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py flow/test_eco_rerouted.py
 
 ci-bench-partition:
 	signoff run signoff/nsu_partition.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) \

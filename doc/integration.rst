@@ -418,8 +418,9 @@ After the write-back ECO
 The write-back ECO (specification, section Write-back ECO) changes logic inside both lanes of the partition and nothing at its edge.
 The sign-off of the changed partition (``signoff/nsu_partition_eco.toml``) holds its ports, pins, pin order, outline and placement to those of the signed-off partition, with 0 changes in each, so the abstract above stands: ``build/nsu_partition_eco/views/nsu_partition.lef`` has the same size, pins and supply pins.
 From release 1.1 on it also holds the clock tree (its cells, places and sinks), which the ECO keeps; release 1.1's ECO sign-off passes that check.
-The changed partition removes 265 cells (listed under ``[frozen] except``), adds 742 logic cells and two antenna diodes, moves and resizes none, and routes every signal wire again, of which the sign-off counts 16,211 nets whose wires differ.
-A chip team that needs the untouched metal kept should note that this ECO does not keep it: its variant that routes only the changed nets has not yet routed clean (``runs/flow_partition_eco.rst``, attempts 13 to 19).
+In release 1.1 the changed partition removes 265 cells (listed under ``[frozen] except``), adds 742 logic cells and two antenna diodes, moves and resizes none, and routes every signal wire again, of which the sign-off counts 16,211 nets whose wires differ.
+Since release 1.1 the stage routes only the new nets and the old nets whose pins changed, against the start's wiring: the same 265 cells removed and 742 logic cells added, no antenna diode, and 1,378 nets whose wiring differs from the start's (742 new, 124 old nets whose pins changed, 512 untouched nets that the router moved), where the sign-off reads 1,626 (``runs/flow_partition_eco.rst``, attempt 22).
+A chip team that needs every untouched net's metal kept should note that the router still moves some: the variant that holds them all has not routed clean (attempts 13 to 19).
 The top keeps its layout: its ECO database is its routed DEF read over the changed partition's abstract, with 0 changes in netlist, clock tree, placement, pins and outline.
 
 The figures below are from the release run of commit c6f9643 (repeated, equal, by release 1.1 at 70b0f5e), on the changed partition's netlist and parasitics in all four copies.

@@ -31,11 +31,16 @@ $(PARTITION_ECO)/writeback.blif: $(PARTITION_ECO)/writeback.sha
 	OUT=$(@D) RTL_FILES="$(PARTITION_ECO_RTL)" $(YOSYS) -q -l $(@D)/eco_synth.log -c flow/eco_synth.tcl
 
 # PARTITION
+# The stage routes the changed nets in place (flow/eco_partition.tcl), and flow/eco_rerouted.py counts every
+# net whose wiring differs from the start's
+ECO_STAGE := flow/eco_slack.tcl flow/eco_partition.tcl flow/eco_rerouted.py flow/eco_held_splice.py
 $(PARTITION_ECO)/eco.sha: $(ECO_START)/final.odb $(PARTITION_ECO)/writeback.blif FORCE
-	$(call stamp,$(ECO_START)/final.odb $(ECO_START)/final_slow.spef $(ECO_START)/final_fast.spef \
-		$(PARTITION_ECO)/writeback.blif flow/eco_partition.tcl $(BACKEND_COMMON))
+	$(call stamp,$(ECO_START)/final.odb $(ECO_START)/final.def $(ECO_START)/final_slow.spef $(ECO_START)/final_fast.spef \
+		$(PARTITION_ECO)/writeback.blif $(ECO_STAGE) $(BACKEND_COMMON))
 $(PARTITION_ECO)/final.odb: $(PARTITION_ECO)/eco.sha
 	ECO_START=$(ECO_START) $(call openroad,nsu_partition,eco_partition)
+	python3 flow/eco_rerouted.py --start $(ECO_START)/final.def --final $(@D)/final.def \
+		--routed $(@D)/eco_route_nets.txt --list $(@D)/eco_rerouted_nets.txt --report $(@D)/eco_partition.rpt
 
 # HELD-WIRING VARIANT
 # The same edit with the new cells started in the strips and held there by a region, and only the changed

@@ -52,6 +52,8 @@ foreach corner $repair_corners {
     read_spef -corner $corner $start/final_$corner.spef
 }
 report_corner_slack "start" $report
+source $flow_dir/eco_slack.tcl
+report_old_slack "start old"
 
 set snapshot [routed_snapshot]
 # Fill is taken out for the new cells and placed again at the end
@@ -66,7 +68,6 @@ set start_status {}
 foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
-global_route -start_incremental
 
 proc odb_name {name} {
     return [string map {[ \\[ ] \\]} $name]
@@ -758,12 +759,15 @@ foreach object $held {
 report_corner_slack "repaired" $report
 report_new_slack "repaired"
 
-# ROUTE THE CHANGES
-# Routing only the touched nets did not converge on this database: with the fill left in place the router
-# stalled at 92, 73 and 40 violations, and with the fill taken out it stopped on pins of untouched nets that
-# had no access point (DRT-1231), wherever their wires were destroyed and routed again. Every signal net
-# therefore loses its wires and is routed again on the kept global routes, and the new and changed nets keep
-# their own count in the report. The cells and the global routes stay as they were.
+# ROUTE THE CHANGES IN PLACE
+# Only the new nets and the old nets whose pins changed lose their wires and are routed. Every other net
+# keeps the start's wires and global routes; the router moves an untouched net only where it must, to clear a
+# violation beside the new wiring, and flow/eco_rerouted.py counts those nets against the start's DEF.
+# Release 1.0's stage routed every signal wire again, because its in-place routes of attempts 4 to 8 had
+# stopped on DRT-1231 after a jump to 42,000 to 61,000 violations. The cause was the antenna repair on the
+# global routes, which left wires at the global-routing cells' centres on the new nets that the router read
+# as real wiring (records of the write-back ECO). Antennas are therefore repaired on the detailed wires
+# only, with every cell locked while a diode is placed.
 set eco_route_iterations 64
 set eco_route_rounds 3
 proc violation_nets {report} {
@@ -801,21 +805,25 @@ proc route_clean_up {} {
     }
 }
 set touched_nets [destroy_touched_wires $snapshot]
-global_route -end_incremental
-# Antennas are repaired on the global routes, ahead of detailed routing: a repair after it reruns the router's
-# first passes, and on this database its 14 diodes left 40 violations that the router did not clear
-repair_antennas $diode_cell -iterations 1
+# A plain global route routes only the nets without wires and keeps the start's guides of the rest. The
+# incremental global route that release 1.0's stage opened before the edit also took the wires of 71 old
+# nets that end with their start's pins, such as access_write and the lane results (attempts 21 and 22).
+global_route -congestion_iterations $congestion_iterations -verbose
+set route_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} {
+        error "eco: global routing gave the changed net [$net getName] no guides"
+    }
+    lappend route_nets [$net getName]
+}
+set channel [open $out/eco_route_nets.txt w]
+puts $channel [join [lsort $route_nets] "\n"]
+close $channel
+puts "eco: [llength $route_nets] nets to route ($touched_nets old nets touched by the edit)"
 # The database ahead of detailed routing is kept, so that a router stop can be looked at
 save_checkpoint eco_placed
-global_route -start_incremental
-set rerouted $touched_nets
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-}
-global_route -end_incremental
-puts "eco: wires of $rerouted signal nets destroyed ($touched_nets of them touched by the edit)"
 # Slack on the global routes, for the record: detailed routing and extraction follow
 estimate_parasitics -global_routing
 report_corner_slack "global route" $report
@@ -856,11 +864,22 @@ proc detailed_route_retry {} {
 }
 detailed_route_retry
 route_clean_up
-if {[check_antennas]} {
+set antenna_rounds 0
+for {set round 1} {$round <= $routing_antenna_rounds && [check_antennas]} {incr round} {
+    set status {}
+    foreach inst [$block getInsts] {
+        dict set status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
     repair_antennas $diode_cell -iterations 1
+    dict for {inst placement} $status {
+        $inst setPlacementStatus $placement
+    }
     detailed_route_retry
     route_clean_up
+    incr antenna_rounds
 }
+puts "eco: $antenna_rounds rounds of antenna repair after detailed routing"
 
 # FILL AND CHECKS
 filler_placement $fill_cells
@@ -931,7 +950,8 @@ foreach line [list \
     "cells moved      [llength $moved]" \
     "cells resized    [llength $resized]" \
     "new cells placed [join [lmap {key count} [lsort -stride 2 $places] {format "%s %d" $key $count}] ", "]" \
-    "nets rerouted    $rerouted, every routed signal net ($touched_nets of them touched by the edit); $new_nets new nets routed"] {
+    "nets routed      [llength $route_nets] ($touched_nets old nets touched by the edit, $new_nets new nets); the\
+        nets that the router moved besides are counted by flow/eco_rerouted.py"] {
     puts $line
     puts $channel $line
 }
@@ -950,6 +970,7 @@ write_verilog $out/final.v
 extract_corner_parasitics $rcx_rules final $repair_corners
 report_corner_slack "eco" $report
 report_new_slack "eco"
+report_old_slack "eco old"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $report
 report_design_area >> $report

@@ -260,30 +260,137 @@ marker brings such pins at its other cells, which is why the count falls so slow
 net's old pin vias, or releasing whole cells, are the next things to try. The stage (``make
 eco-partition``) stays as in release 1.0 and routes every signal wire again.
 
+Attempts 20 to 22: the changed nets routed in place
+---------------------------------------------------
+
+With the cause of the jump in attempts 4 to 8 known, these attempts go back to the stock method of an ECO
+on a routed block: the untouched nets keep their wires and global routes in the database itself, only
+the new nets and the nets whose pins changed lose their wires, global routing routes those, and the
+detailed router routes them against the rest. Antennas are repaired on the detailed wires only, with
+every cell locked while a diode is placed. The router is free to move an untouched net where it must, so
+a new script, ``flow/eco_rerouted.py``, counts every net whose entry in the DEF differs from the start's,
+text for text (the same count on the DEF files that the sign-off writes, once their escaping of ``/`` in
+the clock nets' names is made equal). It stops with an error on a DEF without a complete NETS section, as
+it did on a copy of attempt 20's DEF cut short at 20 MB, and on a changed net without wiring.
+
+A trial on the held-wiring variant's ``eco_placed.odb`` (the strip start, fill taken out only around the
+new cells) routed the 953 changed nets against the rest in 5 minutes at 6 threads: 4,270 violations after
+the first pass and 0 after the fourth iteration, with 561 untouched nets moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Attempt
+     - Change
+     - Result
+   * - 20
+     - The variant's edit (strip start, a region per lane, fill out only around the new cells), then the
+       changed nets routed in place, antennas repaired on the detailed wires (3 diodes), and fill placed
+       again at the end. 4 threads.
+     - 0 violations (4,312, 1,506, 1,593, 11, 0). 1,506 nets rerouted: 829 new, 124 old nets whose pins
+       changed, 553 untouched nets that the router moved. Extracted slow setup of the new logic **-2.67 ns**
+       (34 of 68 endpoints), where placement estimates gave +0.25 ns. The strip is 15 um high and 684 um
+       long beside the SRAM's write port; the lane's cells lie along 300 um of it, and its nets run there
+       at 2.2 times their half-perimeter (``eco_166`` to ``eco_167``, 217 um apart, 471 um of wire), so
+       ``sg13g2_nand2_1`` and ``nor2_1`` cells drive 0.1 pF at 1.2 to 1.6 ns of slew. One old path lost
+       0.22 ns to a net that the router moved: ``gathered[88]`` at -0.13 ns through
+       ``gathered_value[24]``. The fill placement at the end placed only 6,732 cells, since the placer
+       still held the sites of the fill taken out after its last legalisation.
+   * - 20b
+     - The same with the new cells started in the box of strip and kept registers.
+     - Stopped after placement: each lane's cells started at the box's corner, where fill had been taken
+       out only around their start, and the legaliser moved them by about 210 um into the strip. The
+       placement and its slack were those of attempt 20 (+0.25 ns on the estimates).
+   * - 21
+     - Release 1.0's edit (every fill cell out first, the box start, no region), the changed nets routed
+       in place, antennas repaired on the detailed wires, every fill cell placed again at the end. 4
+       threads, then again at 8 (the stage as committed).
+     - 4 threads: 0 violations (3,021, 1,338, 1,349, 130, 0), one diode, 46,422 fill cells. 1,445 nets
+       rerouted: 742 new, 184 old nets that the stage routed, 519 untouched nets that the router moved.
+       Extracted slow setup +0.02 ns (old endpoint ``gen_lane[1].u_lane/u_mac/partial_sum_q[4]``), the new
+       logic +0.64 ns; fast hold +0.09 ns. 8 threads: the same routing passes (3,021 to 0, then 21, 3 and 0 after the diode) and the same
+       figures, 1,445 nets rerouted. The sign-off reads 1,684 nets rerouted on that database
+       (``signoff run --only frozen``). The worst old path is now
+       ``gen_lane[1].u_lane/u_mac/partial_sum_q[4]`` at +0.018 ns, against +0.090 ns for the start's worst
+       (``gen_lane[0].u_lane/u_mac/partial_sum_q[31]``); one net on it, ``u_mac/_08735_``, is among those
+       that the router moved. Release 1.0's stage, which routed every wire again, left +0.030 ns.
+       ``make signoff-eco THREADS=8`` on that database: SIGNOFF PASS ``nsu_partition_eco`` (31 checks) and
+       ``nsu_top_eco`` (32), and every own check after the ECO passing: scan shift 3 of 3 and 16 of 16
+       chains, flat timing 28 of 28 (setup +0.019 ns, hold +0.093 ns), budgets 82 of 82, clock targets
+       108 of 108, four-state reset 25 of 25.
+   * - 22
+     - Attempt 21 without the incremental global route that release 1.0's stage opened before the edit:
+       after the stage takes the wires of the nets whose pins changed, a plain global route routes only the
+       nets without wires and keeps the start's guides of the rest. 3 threads, then 8 (the stage as
+       committed).
+     - 3 threads: 866 nets to route (124 old, 742 new) where attempt 21 had 937; 0 violations (2,903,
+       1,397, 1,392, 60, 0), no antenna violation and no diode, 46,422 fill cells. 1,378 nets rerouted: 742
+       new, 124 old nets that the stage routed, 512 untouched nets that the router moved. Extracted slow
+       setup +0.02 ns (the same old endpoint), the new logic +0.63 ns; fast hold +0.09 ns. 8 threads:
+       the same routing passes and figures, 1,378 nets rerouted; the sign-off reads 1,626 (``signoff run
+       --only frozen``). ``make signoff-eco THREADS=8`` on that database: SIGNOFF PASS
+       ``nsu_partition_eco`` (31 checks; setup +0.020 ns, hold +0.092 ns, ``nets_rerouted`` 1,626 within
+       its goal, 742 cells added, 265 removed, 0 moved or resized) and ``nsu_top_eco`` (32 checks; setup
+       +0.064 ns, hold +0.098 ns, 0 cells added, removed or moved, 0 nets rerouted); every own check after
+       the ECO passing: scan shift 3 of 3 and 16 of 16 chains, flat timing 28 of 28 (setup +0.021 ns, hold
+       +0.092 ns, recovery +1.531 ns, removal +0.172 ns), budgets 82 of 82, clock targets 108 of 108,
+       four-state reset 25 of 25.
+
+**The old nets that the stage routes.** In attempt 21, 195 old nets have no wires when the stage lists the
+nets to route. 124 of them are the nets whose pins changed, whose wires the stage takes itself. The other
+71 end with the start's pins, among them ``access_valid[0]``, ``access_valid[1]``, ``access_write`` and lane
+results such as ``gen_lane[0].u_lane/result[13]``, inputs of the new write-back; 60 of them came back with
+wiring different from the start's, and they are counted among the 184 old nets that the stage routed. A
+copy of the stage with a probe after each step found these nets' wires still in place just before the
+stage takes its own 124, and that step leaves a net with unchanged pins and no new or moved cell alone. So
+the incremental global route that release 1.0's stage opened before the edit and closes after that step
+took them: the edit connected and disconnected pins on them while it was open. Attempt 22 routes globally
+without the incremental mode, and its list of nets to route holds only the 124 and the new nets.
+
+**The fill placement and the database's name table.** Attempt 19's stop in fill placement was not slowness.
+In a session that reads a database saved by the stage (attempt 20's ``eco_placed.odb``), a plain
+``odb::dbInst_create`` loop stopped for good at its 2,332nd cell, inside the database's name table
+(``dbHashTable::hasMember``), as the placer's fill placement did. The same loop on the same design read
+from DEF made 7,000 cells in 60 ms, and fill placement from DEF placed 6,730 cells in 0.24 s. The stage of
+attempt 21 takes every fill cell out before its edit, as release 1.0 did, and places fill in the same
+session; it did not meet the stop. The held-wiring variant's last step reads DEF.
+
+**The strip.** The floorplan put a strip under each SRAM's write port because the write data ends there,
+and kept it at half density for this change. The write-back's logic does not sit there: its inputs are
+the lane's result registers and its outputs the write-data registers, which lie up to 120 um beyond the
+strip's end in lane 0, and a thin strip under a macro spreads a lane's 325 cells along hundreds of
+microns. A spare region for such a change belongs beside those registers, as a block of rows at half
+density, not as a sliver under the macro. The stage therefore starts the new cells in the box of strip and
+kept registers (19 of 651 cells end in the strips).
+
 What the ECO does not meet
 --------------------------
 
-* **Routing only the touched nets.** Every signal wire is routed again, so the ECO's metal differs from
-  the start's everywhere, and the old paths moved: the start's slow setup of +0.09 ns is +0.01 ns after
-  the ECO, at an old endpoint. Cells stay where they were (``cells_moved`` 0), which is what the frozen
-  placement asks. The variant that holds the untouched wiring missed in three attempts, with 99
-  violations at best (attempts 13 to 19). No goal on ``nets_rerouted`` is set, because the stage routes
-  every net again: the sign-off counts 16,211.
-* **The strip.** Of the 651 new cells, 19 lie in the strips: 45 and 178 more in the box of each lane's
-  strip and kept registers, and 409 elsewhere, input buffers beside the drivers of the lane's results
-  among them. The strips lie under the SRAMs' write ports, but the write-back's registers and its inputs
-  do not, and the strips are half full. Started in the strip, with the repair still blind, the new
-  logic missed setup by 1.97 ns (attempt 10). With attempt 12's repair and a region per lane, the new
-  logic started in the strip meets setup at placement (+0.25 ns, attempt 14). That placement has not
-  been routed clean, because it belongs to the variant whose routing misses.
-* **Cells added.** The stage counts 744 cells added where the sign-off counts 742. 651 come from the new
-  netlist, with 30 fanout-tree buffers and 61 repair buffers, which makes 742. The other two are the
-  antenna diodes ``ANTENNA_8`` and ``ANTENNA_9``, inserted by the stage's antenna repair on the global
-  routes and after detailed routing. Both appear in the sign-off's layout listing, which leaves them out
-  of ``cells_added``. The variant's report gives both figures.
+* **Every untouched net keeps its wires.** The stage routes only the new nets and the nets whose pins
+  changed, but the router moves 512 untouched nets beside them to clear its violations (attempt 22), and
+  one of those sits on the partition's worst old path after the ECO: +0.02 ns on the stage's extraction,
+  where the start's worst is +0.090 ns. The variant that holds the untouched wiring as fixed shapes missed
+  in three attempts, with 99 violations at best (attempts 13 to 19). The miss stands in
+  ``signoff/pending`` as ``eco_changed_nets_only``.
+* **The count of rerouted nets.** ``flow/eco_rerouted.py`` counts 1,378 nets whose wiring differs from the
+  start's; the sign-off reads 1,626 on the same database by its own measure, which this project does not
+  reproduce (in attempt 21 the text count on the DEF files that the sign-off writes equalled the stage's).
+  The goal on ``nets_rerouted`` in ``signoff/nsu_partition_eco.toml`` is set at the sign-off's reading,
+  not at the stage's count.
+* **The strip.** Started in the strips, the new logic misses setup by 2.67 ns once routed (attempt 20), so
+  the stage starts it in the box of strip and kept registers, where it meets setup by 0.64 ns. Of the 651
+  new cells, 19 lie in the strips, 45 and 178 more in the box of each lane, and 409 elsewhere, input
+  buffers beside the drivers of the lane's results among them.
+* **Cells added.** 742: 651 from the new netlist, 30 fanout-tree buffers and 61 repair buffers. Attempt 22
+  needed no antenna diode, so the stage and the sign-off now give the same count; release 1.0's 744 held
+  two diodes, which the sign-off leaves out of ``cells_added``.
 * The removed cells are listed under ``[frozen] except`` of ``signoff/nsu_partition_eco.toml``, written
-  by ``scripts/frozen_except.py`` from the stage's ``eco_removed.txt``.
+  by ``scripts/frozen_except.py`` from the stage's ``eco_removed.txt``; the in-place stage removes the same
+  265 cells.
 
-The ECO's sign-off runs and the own checks on the ECO'd top are in the release record (Release 1.0: both
-levels and the write-back ECO from an empty build folder): SIGNOFF PASS at both levels, with the partition's
-DEF after the ECO byte for byte that of attempt 12.
+The sign-off runs and own checks of release 1.0's and release 1.1's ECO, which routes every wire again,
+are in the release records (Release 1.0: both levels and the write-back ECO from an empty build folder;
+Release 1.1): SIGNOFF PASS at both levels, with the partition's DEF after the ECO byte for byte that of
+attempt 12. The in-place stage (attempt 22) has passed ``make signoff-eco`` on the cached build folder,
+but no release run from an empty build folder.

@@ -405,3 +405,39 @@ fast corners. Figures before the clock tree use ideal clocks.
      - 0 (DRC and LVS pass)
      - as release 1.0
      - release_1.1.rst
+   * - write-back ECO, attempt 20: the variant's strip start, changed nets routed in place
+     - extracted
+     - -2.67 (new logic); -0.13 (old)
+     - -63.23
+     - +0.09
+     - 0
+     - 0 (router)
+     - not kept
+     - flow_partition_eco.rst
+   * - write-back ECO, attempt 20b: the variant's box start, changed nets routed in place
+     - placement, stopped
+     - +0.25 (new logic, estimates)
+     - 0
+     - +0.06
+     - not run
+     - not run
+     - not kept
+     - flow_partition_eco.rst
+   * - write-back ECO, attempt 21: release 1.0's edit, changed nets routed in place, THREADS=8; make signoff-eco
+     - sign-off, PASS (partition ECO 31 checks, top ECO 32)
+     - +0.018 (old); +0.64 (new logic)
+     - 0
+     - +0.09
+     - 0
+     - 0 (DRC and LVS pass)
+     - 1,445 nets rerouted (sign-off: 1,684)
+     - flow_partition_eco.rst
+   * - write-back ECO, attempt 22: attempt 21 with a plain global route, THREADS=8 (the stage); make signoff-eco
+     - sign-off, PASS (partition ECO and top ECO)
+     - +0.020 (old); +0.63 (new logic, stage)
+     - 0
+     - +0.092
+     - 0
+     - 0 (DRC and LVS pass)
+     - 1,378 nets rerouted (sign-off: 1,626, goal met); 578,774 um2 of cells
+     - flow_partition_eco.rst

@@ -51,7 +51,7 @@ Each figure names the command that made it and the commit of the flow and RTL th
 | Top cells (own logic) | planned 21,121 (first synthesis) | 22,753 synthesised, 32,498 placed | `make signoff RECORD=1` (4d67829; repeated at c6f9643 and 70b0f5e) |
 | Write-back ECO, partition | SIGNOFF PASS on the frozen limits, no cell moved outside the changed logic | PASS, 30 checks; 742 cells added, 265 removed (all under `except`), 0 moved, 0 resized, 16,211 nets rerouted; setup +0.090 → +0.030 ns, hold +0.093 → +0.092 ns | `make signoff RECORD=1` (c6f9643; repeated at 70b0f5e) |
 | Write-back ECO, top | SIGNOFF PASS on the frozen limits, layout kept | PASS, 31 checks; 0 cells added, removed or moved, 0 nets rerouted; setup +0.064 ns, hold +0.098 ns | `make signoff RECORD=1` (c6f9643; repeated at 70b0f5e) |
-| Write-back ECO, partition, changed nets routed in place (since release 1.1) | as above, and few nets rerouted | PASS, 31 checks; 742 cells added, 265 removed, 0 moved, 0 resized, 1,626 nets rerouted by the sign-off's count (1,378 by the stage's: 742 new, 124 old, 512 moved by the router); setup +0.090 → +0.020 ns, hold +0.093 → +0.092 ns; every untouched net kept: not met (signoff/pending) | `make signoff-eco THREADS=8` on the cached build folder (f1d75fe) |
+| Write-back ECO, partition, changed nets routed in place (since release 1.1) | SIGNOFF PASS on the frozen limits; only the touched nets rerouted | PASS, 31 checks; 742 cells added, 265 removed, 0 moved, 0 resized, 1,626 nets rerouted by the sign-off's count (1,378 by the stage's: 742 new, 124 old, 512 moved by the router); setup +0.090 → +0.020 ns, hold +0.093 → +0.092 ns; every untouched net kept: not met (signoff/pending) | `make signoff-eco THREADS=8` on the cached build folder (f1d75fe) |
 | Own checks after the ECO | as before it | flat 28 of 28 (setup +0.031 ns, hold +0.093 ns, recovery +1.440 ns), budgets 82 of 82 (smallest margin 0.392 ns), clocks 108 of 108 (flat skew 0.369 / 0.153 ns, mean latency 3.282 ns, copies 0.313 to 0.315 / 0.124 ns), scan 3 and 16 chains, reset 25 of 25 | `make signoff RECORD=1` (c6f9643; repeated at 70b0f5e) |
 | Write-back ECO placement | new cells in the strip beside each write port | 19 of 651 in the strips; the rest beside them and beside the inputs' drivers; every signal wire routed again | `make eco-partition` (runs/flow_partition_eco.rst, attempt 12) |
 | Write-back ECO on the changed nets only | untouched wiring kept | not met: the held-wiring variant starts the new logic in the strips (+0.25 ns placed) but leaves 99 router violations at best, with 2,547 nets routed | `make eco-partition-held` (runs/flow_partition_eco.rst, attempts 13 to 19, 38b74a8) |

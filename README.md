@@ -13,7 +13,7 @@ The picture is the top of release 1.0 (commit c6f9643; release 1.1's layout is t
 
 Open in release 1.1: the ECO routes every signal wire again rather than only the touched nets (the sign-off counts 16,211 nets rerouted), and 19 of its 651 new cells lie in the strips held for it (runs/flow_partition_eco.rst).
 
-**Since release 1.1, the ECO routes the changed nets in place.** `flow/eco_partition.tcl` keeps release 1.1's edit and placement, but no longer destroys every signal wire: only the new nets and the old nets whose pins changed lose their wires, and the detailed router routes them against the rest of the start's wiring. Antennas are repaired on the detailed wires only, which removes the cause of the earlier in-place attempts' failure. `flow/eco_rerouted.py` counts 1,378 nets whose wiring differs from the start's: 742 new, the 124 old nets whose pins changed, and 512 untouched nets that the router moved beside them. The sign-off reads 1,626 nets rerouted by its own measure, and the partition ECO's goal on `nets_rerouted` is set at that reading. The new logic meets setup by 0.63 ns; the partition's worst old path after the ECO is +0.020 ns (release 1.1: +0.030 ns; start: +0.090 ns), and one net that the router moved lies on it. Started in the strips instead, the new logic missed setup by 2.67 ns once routed, so the new cells still start in the box of strip and kept registers (runs/flow_partition_eco.rst, attempts 20 to 22). No antenna diode was needed, so the stage's count of cells added is the sign-off's 742. `make signoff-eco THREADS=8` on the cached build folder at f1d75fe gave `SIGNOFF PASS nsu_partition_eco` (31 checks; setup +0.020 ns, hold +0.092 ns, `nets_rerouted` 1,626 within its goal) and `SIGNOFF PASS nsu_top_eco` (32), and every own check after the ECO passed (scan 3 of 3 and 16 of 16 chains; flat timing 28 of 28, setup +0.021 ns, hold +0.092 ns; budgets 82 of 82; clock targets 108 of 108; four-state reset 25 of 25). This is not a release: no `make signoff` from an empty build folder has been run on it. The miss of keeping every untouched net's wires stays in signoff/pending as `eco_changed_nets_only`.
+**Since release 1.1, the ECO routes the changed nets in place.** `flow/eco_partition.tcl` keeps release 1.1's edit and placement, but no longer destroys every signal wire: only the new nets and the old nets whose pins changed lose their wires, and the detailed router routes them against the rest of the start's wiring. Antennas are repaired on the detailed wires only, which removes the cause of the earlier in-place attempts' failure. `flow/eco_rerouted.py` counts 1,378 nets whose wiring differs from the start's: 742 new, the 124 old nets whose pins changed, and 512 untouched nets that the router moved beside them. The sign-off reads 1,626 nets rerouted by its own measure, and the partition ECO's goal on `nets_rerouted` is set at that reading. The new logic meets setup by 0.63 ns; the partition's worst old path after the ECO is +0.020 ns (release 1.1: +0.030 ns; start: +0.090 ns), and one net that the router moved lies on it. Started in the strips instead, the new logic missed setup by 2.67 ns once routed, so the new cells still start in the box of strip and kept registers (runs/flow_partition_eco.rst, attempts 20 to 22). No antenna diode was needed, so the stage's count of cells added is the sign-off's 742. `make signoff-eco THREADS=8` on the cached build folder at f1d75fe gave `SIGNOFF PASS nsu_partition_eco` (31 checks; setup +0.020 ns, hold +0.092 ns, `nets_rerouted` 1,626 within its goal) and `SIGNOFF PASS nsu_top_eco` (32), and every own check after the ECO passed (scan 3 of 3 and 16 of 16 chains; flat timing 28 of 28, setup +0.021 ns, hold +0.092 ns; budgets 82 of 82; clock targets 108 of 108; four-state reset 25 of 25). Its layout is in [runs/nsu_partition_eco_inplace_layout.png](runs/nsu_partition_eco_inplace_layout.png), drawn from that run's GDS by `flow/picture.py` with the partition arguments of `make pictures-eco`. This is not a release: no `make signoff` from an empty build folder has been run on it. The miss of keeping every untouched net's wires stays in signoff/pending as `eco_changed_nets_only`.
 
 ## Targets
 

@@ -46,7 +46,7 @@ First review
    * - R6
      - A main reset just before the host sampled a read cleared the acknowledge through the other domain, and a toggle handshake completed a transfer with stale data.
      - moderate
-     - Level request and acknowledge that return to idle when either side resets. ``csr_ack`` and ``csr_rdata`` are reset only by ``rst_csr_n``.
+     - Level request and acknowledge. A reset of the clk side also clears the acknowledge's synchroniser on clk_csr, so a transfer that meets ``rst_n`` stays pending and is carried out after it (E1). ``csr_ack`` and ``csr_rdata`` are reset only by ``rst_csr_n``.
      - ``reset_main``, ``reset_csr``
    * - R7
      - M^-1 needs four mantissas and their exponents, which do not fit one 64-bit beat, and M is not symmetric after rounding.
@@ -225,3 +225,23 @@ These changes come from the top's first sign-off and the project's own checks of
      - moderate
      - After the tree, each leaf net that arrives more than 0.24 ns ahead of the latest register gets a buffer in front of its loads (``flow/clock_balance.tcl``), at both levels.
      - ``cts_leaves.rpt`` of the tree stage, ``make check-clocks``
+
+Changes after the release
+-------------------------
+
+This change comes from a failing case of the released RTL and was read against the requirements before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``rst_n`` fell while the clk side's acknowledge of a SCALE write was inside the register port's acknowledge synchroniser, which only ``rst_csr_n`` cleared. The acknowledge still ended the transfer during the reset, so the write was undone by the reset with no flag, and a read met in the same place returned the value from before the reset. The window is two clk_csr cycles of every transfer, at both LANES settings.
+     - serious
+     - A third reset synchroniser releases ``rst_n`` on clk_csr, and its output clears the acknowledge synchroniser together with ``rst_csr_n``. The request then stays pending through the reset, and the clk side makes the access after it (specification, section Resets).
+     - ``reset_main`` (``rst_n`` at its minimum length in each clk cycle of a write and of a read), ``scripts/check_reset_x.sh``, top sign-off ``crossings``

@@ -2,6 +2,7 @@
 module nsu_csr (
     input  logic        clk_csr,
     input  logic        rst_csr_n,
+    input  logic        rst_main_csr_n,   // rst_n released on clk_csr
     input  logic        csr_req,
     input  logic        csr_write,
     input  logic [7:0]  csr_addr,
@@ -43,6 +44,7 @@ module nsu_csr (
 
     logic        request_q;
     logic        acknowledge_sync;
+    logic        acknowledge_rst_n;
     logic        transfer_start;
     logic        transfer_end;
     logic        held_clk_csr;
@@ -129,11 +131,15 @@ module nsu_csr (
         end
     end
 
+    // A reset of the clk domain also clears the acknowledge on its way, so that the request stays pending and
+    // the clk side makes the access again after the reset
+    assign acknowledge_rst_n = rst_csr_n & rst_main_csr_n;
+
     nsu_synchronizer #(
         .WIDTH (1)
     ) u_acknowledge_sync (
         .clk   (clk_csr),
-        .rst_n (rst_csr_n),
+        .rst_n (acknowledge_rst_n),
         .d     (acknowledge_q),
         .q     (acknowledge_sync)
     );

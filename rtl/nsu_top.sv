@@ -34,6 +34,7 @@ module nsu_top
     logic                        rst_sync_n;
     logic [PARTITIONS-1:0]       partition_rst_n;
     logic                        rst_csr_sync_n;
+    logic                        rst_main_csr_sync_n;
 
     logic                        desc_access_valid;
     logic                        desc_access_write;
@@ -128,6 +129,15 @@ module nsu_top
         .rst_sync_n (rst_csr_sync_n)
     );
 
+    // The register port's acknowledge synchroniser is also cleared by rst_n, released on clk_csr, so that
+    // an acknowledge in flight when the clk domain is reset cannot end the transfer
+    nsu_reset_synchronizer u_reset_synchronizer_main_csr (
+        .clk        (clk_csr),
+        .rst_n      (rst_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (rst_main_csr_sync_n)
+    );
+
     // A reset register beside each partition's pin releases it one cycle after the top, so that the
     // released reset crosses the spine in a cycle of its own and then has a whole cycle for the partition's tree
     for (genvar p = 0; p < PARTITIONS; p++) begin : gen_partition_reset
@@ -145,6 +155,7 @@ module nsu_top
     nsu_csr u_csr (
         .clk_csr             (clk_csr),
         .rst_csr_n           (rst_csr_sync_n),
+        .rst_main_csr_n      (rst_main_csr_sync_n),
         .csr_req             (csr_req),
         .csr_write           (csr_write),
         .csr_addr            (csr_addr),

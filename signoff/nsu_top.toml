@@ -73,7 +73,7 @@ reason = "scan chains are stitched after placement"
 scheme = "reset"
 from = ["rst_n", "rst_csr_n"]
 modes = ["func"]
-reason = "both resets are released through two-stage reset synchronisers"
+reason = "rst_n is released through two-stage reset synchronisers on clk and on clk_csr, the second clearing the register port's acknowledge synchroniser so that an acknowledge in flight cannot end a transfer during rst_n, and rst_csr_n through one on clk_csr"
 
 [[crossing]]
 scheme = "synchroniser"

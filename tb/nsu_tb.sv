@@ -356,6 +356,7 @@ module nsu_tb;
 
   bit checks_armed = 1'b0;
   int main_release_edges = 0;
+  real main_release_time = -1.0e9;                    // the clk edge at which the top leaves reset
   real main_reset_fall_time = -1.0e9;
   real main_reset_rise_time = -1.0e9;
 
@@ -374,6 +375,8 @@ module nsu_tb;
         report_error("volt_valid is high during the main reset or its two synchroniser cycles");
     end
     main_release_edges = rst_n ? main_release_edges + 1 : 0;
+    if (main_release_edges == 2)
+      main_release_time = $realtime;
 
     // injection transfers
     if (inj_valid && inj_ready && stream_offering) begin
@@ -483,9 +486,6 @@ module nsu_tb;
       if (csr_ack && !ack_before) begin
         if (!req_before)
           report_error("csr_ack rose with csr_req low");
-        // An acknowledge already in the clk_csr synchroniser and its output register may still come out.
-        if (!rst_n && now - main_reset_fall_time > 4.0 * CSR_PERIOD + 1.0)
-          report_error("csr_ack rose while rst_n was low");
       end
       if (!csr_ack && ack_before && csr_req && req_before && !reset_nearby(now))
         report_error("csr_ack fell while csr_req stayed high");
@@ -497,6 +497,14 @@ module nsu_tb;
     req_before = csr_req;
     read_before = host_reading;
     rdata_before = csr_rdata;
+  end
+
+  real csr_ack_rise_time = 1.0e18;
+
+  always @(posedge csr_ack) begin
+    csr_ack_rise_time = $realtime;
+    if (csr_checks_armed && (!rst_n || main_release_edges < 2))
+      report_error("csr_ack rose while rst_n was low or the clk domain was still in reset");
   end
 
   initial begin
@@ -557,6 +565,7 @@ module nsu_tb;
       csr_wdata = host_wdata;
       csr_request_time = $realtime;
       csr_ack_time = 1.0e18;
+      csr_ack_rise_time = 1.0e18;
       host_reading = !host_write;
       waited = 0;
       forever begin
@@ -1278,6 +1287,23 @@ module nsu_tb;
       #(7.001);
     endtask
 
+    // Main reset points in a transfer: each clk cycle after the request rises, then the rise of csr_ack, the fall of
+    // csr_req with csr_ack still high, and the fall of csr_ack. Each point falls 1 ps after the middle of a clk cycle,
+    // which no clk_csr edge of the bench meets.
+    static task automatic wait_main_reset_point(int point, int cycles);
+      @(posedge csr_req);
+      if (point <= cycles + 1) begin
+        repeat (point) @(posedge clk);
+      end else begin
+        @(posedge csr_ack);
+        if (point >= cycles + 3)
+          @(negedge csr_req);
+        if (point >= cycles + 4)
+          @(negedge csr_ack);
+      end
+      #(period_ns / 2.0 + 0.001);
+    endtask
+
     // A written descriptor, for read-back after a main reset.
     static function automatic int written_descriptor(int from);
       for (int d = from; d < 64; d++)
@@ -1410,6 +1436,10 @@ module nsu_tb;
       real reset_start;
       real reset_end;
       bit acknowledged_before;
+      int transfer_clk_cycles;
+      logic [31:0] expected;
+      string kind;
+      int carried_after = 0;
 
       load_case("workload");
       initial_reset();
@@ -1445,40 +1475,51 @@ module nsu_tb;
       repeat (20) @(negedge clk);
       check_after_step(1, "steps after a main reset in random traffic");
 
-      // main reset in each clk_csr cycle of a register transfer
+      // main reset at its minimum length in each clk cycle of a register write and of a register read
       measure_transfer(ADDRESS_SCALE, transfer_cycles);
-      for (int k = 0; k <= transfer_cycles + 4; k++) begin
-        value = 5'(k + 1);
-        if (k % 2 == 1)
-          csr_write_word(ADDRESS_SCALE, {27'b0, value});
-        reset_start = 1.0e18;
-        reset_end = 1.0e18;
-        fork
-          csr_transfer(k % 2 == 0, ADDRESS_SCALE, {27'b0, value}, data, completed);
-          begin
-            wait_reset_point(k, transfer_cycles);
-            reset_start = $realtime;
-            assert_main_reset();
-            #(main_reset_minimum);
-            rst_n = 1'b1;
-            reset_end = $realtime;
+      transfer_clk_cycles = int'(real'(transfer_cycles) * CSR_PERIOD / period_ns) + 1;
+      for (int k = 0; k <= transfer_clk_cycles + 4; k++) begin
+        for (int read = 0; read <= 1; read++) begin
+          value = 5'((2 * k + read) % 31 + 1);
+          kind = read == 1 ? "read" : "write";
+          if (read == 1)
+            csr_write_word(ADDRESS_SCALE, {27'b0, value});
+          reset_start = 1.0e18;
+          reset_end = 1.0e18;
+          fork
+            csr_transfer(read == 0, ADDRESS_SCALE, {27'b0, value}, data, completed);
+            begin
+              wait_main_reset_point(k, transfer_clk_cycles);
+              reset_start = $realtime;
+              assert_main_reset();
+              #(main_reset_minimum);
+              rst_n = 1'b1;
+              reset_end = $realtime;
+            end
+          join
+          repeat (3) @(posedge clk);
+          // A transfer acknowledged before rst_n fell was made before the reset, and any other after it
+          acknowledged_before = completed && csr_ack_rise_time < reset_start;
+          expected = (acknowledged_before == (read == 1)) ? {27'b0, value} : '0;
+          carried_after += completed && !acknowledged_before;
+          if (!completed)
+            report_error($sformatf("%s met by a main reset at clk cycle %0d was never completed", kind, k));
+          else if (!acknowledged_before && csr_ack_rise_time < main_release_time)
+            report_error($sformatf("%s met by a main reset at clk cycle %0d was acknowledged during the reset",
+                                   kind, k));
+          if (read == 0) begin
+            csr_read_word(ADDRESS_SCALE, data);
+            if (data != expected)
+              report_error($sformatf("write met by a main reset at clk cycle %0d: SCALE reads %08h, expected %08h", k,
+                                     data, expected));
+          end else if (data != expected) begin
+            report_error($sformatf("read met by a main reset at clk cycle %0d returned %08h, expected %08h", k, data,
+                                   expected));
           end
-        join
-        acknowledged_before = completed && csr_ack_time < reset_end;
-        if (!completed)
-          report_error($sformatf("transfer met by a main reset at point %0d was never completed", k));
-        if (completed && csr_ack_time > reset_start + 4.0 * CSR_PERIOD + 1.0 && csr_ack_time < reset_end)
-          report_error($sformatf("transfer met by a main reset at point %0d was acknowledged during the reset", k));
-        if (k % 2 == 0) begin
-          csr_read_word(ADDRESS_SCALE, data);
-          if (!(data == {27'b0, value} || (acknowledged_before && data == '0)))
-            report_error($sformatf("write met by a main reset at point %0d: SCALE reads %08h, expected %08h%s", k, data,
-                                   {27'b0, value}, acknowledged_before ? " or 0" : ""));
-        end else if (!(data == '0 || (acknowledged_before && data == {27'b0, value}))) begin
-          report_error($sformatf("read met by a main reset at point %0d returned %08h, expected 0%s", k, data,
-                                 acknowledged_before ? $sformatf(" or %08h", {27'b0, value}) : ""));
         end
       end
+      $display("main reset in %0d clk cycles of a register transfer: %0d of %0d transfers carried out after it",
+               transfer_clk_cycles + 5, carried_after, 2 * (transfer_clk_cycles + 5));
       csr_expect_status('0, '0, 1'b1, "after the main resets in register transfers");
 
       // main reset during a load, with a register write waiting for it

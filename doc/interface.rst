@@ -49,9 +49,14 @@ A beat with ``inj_load`` clear is a current.
 The currents of consecutive steps form blocks of 32 beats, current j of a block carrying j in bits 28:24.
 Bits 31:29 are ignored.
 The blocks are claimed by strobes in order, as the specification describes, and a block may arrive before or after its strobe.
+Up to 34 current beats, one block in the current FIFO and two beats in the input stage, are taken ahead of the strobes that claim them.
+``inj_ready`` then stays low until the FIFO has room, and a load behind them waits too.
 
 A beat with ``inj_load`` set is an inverse entry.
 A load is 1,024 such beats, entry Z[n][j] in beat 32n + j.
+Current beats may come between the beats of a load.
+They enter the current FIFO in stream order, and the load goes on.
+While the FIFO is full, such a beat waits at the head of the stream and the load waits behind it, until a strobe, which is dropped during the load, claims the block in the FIFO and has it discarded.
 The load waits at the head of the stream while a step runs, and beats behind it wait too.
 
 Gate state and strobe
@@ -96,7 +101,7 @@ Every register is 32 bits wide, and undefined bits read as 0.
 =========  ===========  ======  =====================================================================
 Address    Name         Access  Contents
 =========  ===========  ======  =====================================================================
-0x00-0x7F  DESCRIPTOR   rw      descriptor d = address 6:1, half = address 0
+0x00-0x7F  DESCRIPTOR   rw      descriptor d = address 6:1, half = address 0 (0 low, 1 high)
 0x80       CONTROL      rw      RUN (0)
 0x81       STATUS       rw1c    sticky flags (6:0), BUSY (8), LOADING (9)
 0x82       SCALE        rw      voltage shift (4:0)
@@ -159,25 +164,57 @@ Bits 6:0 are sticky and are cleared by writing 1 to them.
 A bit set and cleared in the same cycle stays set.
 Writes to BUSY and LOADING are ignored, and bit 7 and bits 31:10 read as 0.
 
+The clk side makes a register access at the third clk edge after the clk_csr edge that samples ``csr_req``, or later for a descriptor access that waits (section Register port).
+A write takes effect at that edge, and a read returns the values from before it.
+STATUS, STATE and STEPS change at the edges below, counted as in the specification's cycle table from the edge that samples the strobe (edge 0) of a step with one or two events.
+The load's start and the end of a step are defined in the specification (sections Load and Phases of a step).
+
+==========  ==========================================================================================
+Value       Changes at
+==========  ==========================================================================================
+BUSY        edge 1 (rises) and the edge that ends the step (falls)
+LOADING     the load's start (rises) and the second edge after the one that transfers the last load
+            beat (falls)
+STATE       edge 351 of a step that applies its events, as SWAP is sent, and the edge after the one
+            that transfers the last load beat
+STEPS       edge 2
+DEFERRED    edge 3
+OVERRUN     two edges after the edge that samples the dropped strobe
+INDEX       two edges after the edge that transfers the beat, or later while the current FIFO is full
+SINGULAR    edge 75
+SATURATED   edge 30 for a clamp of M in the top. A lane's flag comes with the next beat that its
+            partition returns and is set at an edge from 24 to 52 for the gather, and otherwise at
+            edge 496 + 4p for partition p, where ``volt_valid`` rises with pair 4p.
+REFUSED     the edge at which the clk side makes the write, or for a held write the edge after the step
+            ends
+ABORTED     the edge after the aborted step ends, edge 353 at the earliest
+==========  ==========================================================================================
+
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
 
-=====================================================  ===========================================================
-Meeting                                                Outcome
-=====================================================  ===========================================================
-Descriptor access and the step's descriptor reads      the step reads first, the access waits
-Descriptor high write and a running step's pick        held until the step ends, then checked against STATE
-Descriptor high write and a switch on in STATE         refused, REFUSED set, word unchanged
-ENABLE write and a strobe                              the strobe uses the value before the write's clk cycle
-SCALE write and a step                                 the step uses the value at its strobe
-BASE_HI write and a load                               the load's last beat copies the value at that cycle
-CONTROL.RUN cleared during a step                      the step finishes, later strobes are dropped
-STATUS clear and a new flag in one cycle               the flag stays set
-Strobe and the first beat of a load                    the strobe wins, the load waits for the step to end
-Strobe during a load                                   dropped, OVERRUN set
-Load beat at the stream head while a step needs        the step is aborted without voltages, ABORTED set,
-currents                                               the load starts
-=====================================================  ===========================================================
+==================================================================  ===========================================================
+Meeting                                                             Outcome
+==================================================================  ===========================================================
+Descriptor access and the step's descriptor reads                   the step reads first, the access waits
+Descriptor high write and a running step's pick                     held until the step ends, then checked against STATE
+Held descriptor write and a strobe sampled by its step's last edge  the write is checked and made first, and the new step reads
+                                                                    the new word (the old one if the write is refused)
+Descriptor high write and a switch on in STATE                      refused, REFUSED set, word unchanged
+ENABLE write and a strobe                                           the strobe uses the value before the write's clk cycle
+SCALE write and a step                                              the step uses the value at its strobe
+BASE_HI write and a load                                            the load's last beat copies the value at that cycle
+CONTROL.RUN cleared during a step                                   the step finishes, later strobes are dropped
+STATUS clear and a new flag in one cycle                            the flag stays set
+Strobe and the first beat of a load                                 the strobe wins if the edge before the load's start samples
+                                                                    it, and the load waits for the step to end (specification,
+                                                                    section Load)
+Strobe during a load                                                dropped, OVERRUN set, from the load's start to the edge after
+                                                                    the one that transfers the last load beat (specification,
+                                                                    section Load)
+Load beat at the stream head while a step needs currents            the step is aborted without voltages, ABORTED set, the load
+                                                                    starts
+==================================================================  ===========================================================
 
 Resets
 ~~~~~~

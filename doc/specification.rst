@@ -273,6 +273,7 @@ A step with one or two events runs these phases in order, on a fixed schedule.
 #. SWAP, which also sets STATE.
 #. The solve, one CURRENT every 4 cycles.
    It starts only when the step's 32 currents are in the FIFO.
+   When the 32nd current is transferred after edge 350 of the cycle table below (630 at LANES = 1), the step ends 162 cycles after the edge that transfers it (290 at LANES = 1).
 #. SCALE, 16 voltage PULLs and the east output register.
 
 A step without events goes from the pick straight to the solve.
@@ -336,7 +337,7 @@ A bit that is set and cleared in the same cycle stays set.
 
 - DEFERRED: a step found more than two enabled toggles.
 - OVERRUN: a strobe arrived while a step or a load was running. The strobe is dropped and its 32 currents are discarded.
-- INDEX: a current beat carried a column index (bits 28:24) other than its position in its block of 32. The beat is used as it is.
+- INDEX: a current beat carried a column index (bits 28:24) other than its position in its block of 32. The beat is used as it is. The index is checked as the beat enters the current FIFO, also for a beat of a discarded block.
 - SINGULAR: the determinant check failed.
 - SATURATED: a saturation in a lane or in the top.
 - REFUSED: a descriptor write was refused.
@@ -356,8 +357,11 @@ Load
 
 The inverse is loaded through the injection stream with ``inj_load`` set, 1,024 entries in row-major order.
 A load starts only between steps, writes the active bank of every lane, and on its last beat copies the base state (BASE) into STATE.
-A strobe sampled in the same cycle as the first load beat leaves the input register wins, and the load then waits for that step to end.
-A strobe sampled by the edge that takes the last load beat is dropped with OVERRUN, because its toggles were formed before STATE took the base state.
+A load starts at the edge after the one that transfers its first beat, or, when it waits for a step (or an earlier load), at the edge after that one ends.
+In either case it starts one edge later if the edge before sampled a strobe that was dropped (CONTROL.RUN clear).
+A strobe sampled by the edge before the load's start wins, and the load waits for that step to end.
+A strobe sampled from the load's start up to the edge after the one that transfers the last load beat is dropped with OVERRUN, because its toggles were formed before STATE took the base state.
+These edges come later while a current beat ahead of the load beat waits for room in the full FIFO.
 
 A load beat at the head of the stream can block the currents of the running step, since they are behind it in the same ordered stream.
 When the running step reaches the solve without its 32 currents and the head of the stream is a load beat, the step ends without voltages and sets ABORTED, the load starts, and the step's block of currents is discarded when it arrives.
@@ -377,25 +381,31 @@ Resets
 
 Both resets are active low and asserted asynchronously.
 Each domain releases its own reset through a two-stage reset synchroniser.
+A third one releases rst_n on clk_csr, and its output clears the register port's acknowledge synchroniser together with rst_csr_n.
 In the clk domain the synchronised reset clears the top's registers and four reset registers, one beside each partition's ``rst_n`` pin.
 A reset register is cleared asynchronously with the top and released at the next clk edge, and it drives the partition's own reset tree.
 A partition therefore leaves reset one cycle after the top's registers, and the reset crosses the spine as a signal with a whole cycle of its own instead of ahead of the partition's tree.
 The top sends its first broadcast no earlier than the cycle in which it leaves reset, and a broadcast reaches a partition's input registers two edges later, so a partition never misses a command to its reset.
 In scan mode the synchronisers and the reset registers are bypassed and the resets are held inactive, so shift never resets a flop.
 
-=============  ========================================================  ==============================
-Reset          Clears                                                    Minimum assertion
-=============  ========================================================  ==============================
-rst_n          every control register in the clk domain, both levels     4 cycles of clk and 3 of clk_csr
-rst_csr_n      the register port's clk_csr side (csr_ack, csr_rdata)     4 cycles of clk_csr and 3 of clk
-=============  ========================================================  ==============================
+=============  ==========================================================  ================================================================
+Reset          Clears                                                      Minimum assertion
+=============  ==========================================================  ================================================================
+rst_n          every control register in the clk domain, both levels,      at least 4 rising edges of clk and 3 of clk_csr while it is low
+               and the register port's acknowledge synchroniser
+rst_csr_n      the register port's clk_csr side (csr_ack, csr_rdata)       at least 4 rising edges of clk_csr and 3 of clk while it is low
+=============  ==========================================================  ================================================================
 
-The minimum covers the two-stage synchroniser of each side of the register-port handshake, so that the other side has seen the handshake return to idle before the reset ends.
+With the nominal clocks the design itself needs none of these edges.
+Every register that a reset clears is cleared asynchronously.
+Because rst_n also clears the acknowledge synchroniser, a transfer that meets rst_n stays pending whatever the length of rst_n.
+After rst_csr_n falls, the clk side takes three clk edges to see the request fall and lower its acknowledge, and the port samples the acknowledge again only from the third clk_csr edge after rst_csr_n rises, which comes later however short rst_csr_n is.
 
 A reset of the clk domain alone stops any step or load, empties the current FIFO, and clears STATUS, CONTROL, SCALE, BASE, ENABLE, STATE and the partitions' bank selects.
 The SRAM contents are kept but are not valid until the next load.
 Data registers that are always written before they are read have no reset: the injection input stage, the current FIFO entries and the held read data of the register port and of the descriptor store.
 ``inj_ready`` and ``volt_valid`` are low during the reset and for the two cycles of the reset synchroniser after it.
+The third clk edge after rst_n rises is the first that samples ``gate_strobe``.
 A register-port request that meets this reset is not acknowledged until the reset has ended, and is then carried out.
 
 A reset of the clk_csr domain alone abandons the register transfer in flight and clears ``csr_ack`` and ``csr_rdata``.
@@ -453,7 +463,7 @@ The static IR-drop limit of 3% of 1.2 V is shared as 1.5% to each level.
 Clocks
 ~~~~~~
 
-``clk`` enters on the west edge at the middle of the spine, and ``clk_csr`` on the north edge.
+``clk`` enters on the west edge at the south end of the spine, as the first pin of the west row, and ``clk_csr`` on the north edge.
 Inside the partition each lane SRAM's clock pin is driven from its own early branch ahead of the registers around it, which meets the macros' input hold and gives the read path that time.
 The top's SRAMs get such branches too.
 
@@ -574,8 +584,9 @@ abort           a load right after a strobe, in front of the step's currents
 csr             register traffic during steps, staged, held and refused descriptor writes, STATUS clears, and
                 a high write to the switch of an aborted step arriving just before and just after the next
                 step picks it again
-reset_main      rst_n alone during a step, a load, every phase of a register transfer and random traffic, and
-                between a lane's saturating sweep and the voltage PULLs that report it
+reset_main      rst_n alone during a step, a load and random traffic, at its minimum length in each clk cycle
+                of a register write and of a register read, and between a lane's saturating sweep and the
+                voltage PULLs that report it
 reset_csr       rst_csr_n alone in every phase of a transfer and in random traffic, with a request waiting at
                 its end that must be acknowledged on the sixth clk_csr edge after rst_csr_n rises, both
                 resets together at their own minimum lengths in every phase of a transfer and from random
@@ -585,7 +596,7 @@ strobes         zero-event steps back to back, strobes during a load, RUN cleare
 
 Each run reads the vectors, checks every beat at the cycle it is sampled, and ends in BENCH PASS.
 Every run also checks that ``inj_ready``, ``volt_valid`` and ``csr_ack`` are low while their domain is in reset.
-The power-up reset holds both resets for their minimum lengths from a random start state, and after every reset of the clk domain a load is offered in the first cycle after it and a strobe is held over the second and third edges, of which only the third may be sampled.
+The power-up reset holds both resets for their minimum lengths from a random start state, and after every reset of the clk domain a load is offered in the first cycle after it and a strobe is held over the second and third edges, of which only the third is sampled.
 The partitions' release one cycle after the top cannot be seen at the ports, since the first broadcast reaches a partition three edges after it leaves reset, so a lost or stuck partition reset is caught but a release one cycle late is not.
 
 The project's own checks are ``scripts/check_lanes1.sh`` (the whole top at LANES = 1 against the same vectors, step bound 928 cycles) and ``scripts/check_reset_x.sh`` (a four-state Icarus simulation in which no control output is unknown after either reset).

@@ -22,7 +22,7 @@ Each figure names the command that made it and the commit of the flow and RTL th
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Step with two events | at most 544 cycles | 512 cycles | testbench `+test=workload` in the sign-off bench of both levels, `make signoff RECORD=1` (4d67829; repeated at c6f9643 and 70b0f5e) |
-| Step with two events at LANES = 1 | 160 + 768 = 928 cycles | 908 cycles | `scripts/check_lanes1.sh` (635a9ad; before the return merge register of D5) |
+| Step with two events at LANES = 1 | 160 + 768 = 928 cycles | 920 cycles | `scripts/check_lanes1.sh` (c4c7daf) |
 | Partition sign-off | SIGNOFF PASS | PASS, 29 checks | `make signoff RECORD=1` (4d67829; repeated at c6f9643 and 70b0f5e) |
 | Top sign-off | SIGNOFF PASS | PASS, 30 checks | `make signoff RECORD=1` (4d67829; repeated at c6f9643 and 70b0f5e) |
 | Partition setup and hold, extracted, slow and fast corners | met | setup +0.090 ns, hold +0.093 ns | `make signoff RECORD=1` (4d67829; repeated at c6f9643 and 70b0f5e) |

@@ -557,11 +557,11 @@ Scan
 ~~~~
 
 Every flop is a scan flop.
-Each partition has three chains of about 1,144 flops, and each of the twelve partition chains has a top scan port of its own (``scan_in`` and ``scan_out`` 0 to 11), wired straight to the partition's pins.
-The top's 3,673 flops on ``clk`` are stitched into three chains of about 1,224 flops (ports 12 to 14), and its 79 flops on ``clk_csr`` into one (port 15), 16 chains in all.
+Each partition has three chains of 1,143 to 1,144 flops, and each of the twelve partition chains has a top scan port of its own (``scan_in`` and ``scan_out`` 0 to 11), wired straight to the partition's pins.
+The top's 3,746 flops on ``clk`` are stitched into three chains of 1,248 to 1,249 flops (ports 12 to 14), and its 81 flops on ``clk_csr`` into one (port 15), 16 chains in all.
 Nothing is stitched ahead of a partition chain, so the partition's scan pins in the top's netlist are exactly those of its RTL.
 No chain crosses a clock domain or ends on a synchroniser's first stage.
-``scan_mode`` holds both reset synchronisers released, and ``scan_en`` opens every clock gate.
+``scan_mode`` holds every reset synchroniser released, and ``scan_en`` opens every clock gate.
 
 Verification
 ------------

@@ -14,6 +14,8 @@ set eco_clock_slew_margin 0.005e-9
 set eco_clock_buffer sg13g2_buf_16
 
 set repair_corners {slow typical fast}
+# The same hold margin as the finish stage
+set routed_hold_margin $hold_margin
 open_corner_checkpoint final
 set ::clock_tree_built 1
 read_constraints [flow_sdc_files]

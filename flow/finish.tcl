@@ -23,6 +23,10 @@ file delete $report
 # fanout_tree_net_480 is not present in FastRouteCore structures when trying to merge with net net19418)
 set routed_buffer_removal(nsu_partition) 1
 set routed_buffer_removal(nsu_top) 0
+# The top's routed hold repair works to the margin of the tree and global routing. At 0.12 ns it buffered
+# scan paths between the injection buffer's entries, north of the descriptor SRAM, and the cells that their
+# legalisation moved left the detailed router with violations over the SRAM that it did not clear.
+set routed_hold_margin $hold_margin
 # Repair at global routing sees the kit's nominal wire estimates, and the routed wires came out slower on
 # the long nets of the lane MACs (0.2 ns at nominal capacitance, 0.58 ns at the slow corner's), and the
 # input ports' registers lost about 0.1 ns of hold to the port diodes' load. The routed design, extracted

@@ -10,6 +10,7 @@ The behaviour at its ports is in the interface document (gaida-nsu interface), s
 Figures read from the build tree are from the run of commit 4d67829, and each names the make target that produced it.
 The release run of commit c6f9643 (release 1.0, ``runs/release_1.0.rst``) rebuilt the same partition byte for byte and gave the same figures before the write-back ECO.
 The figures after the ECO are from the release run and are in section After the write-back ECO.
+The top was laid out again at commit ec27115 for design review E1, with the partition unchanged; where a figure of the top or of the flat design is from that layout, it says so.
 Figures that rest on the partition's abstract or Liberty views, or on a typical-only model, are marked as estimates.
 
 Abstract
@@ -187,6 +188,7 @@ A positive margin therefore means that the top keeps within the budget with whic
 The wire to each pin is counted outside the copy, which can only make a margin smaller.
 
 In the run of commit 4d67829 the check passed 82 of 82, and no pin was short in any copy at either corner of either mode.
+On the top of commit ec27115 it passed 82 of 82 as well, with the smallest margin 0.136 ns at ``scan_in[2]`` of ``u_partition0`` in func at the slow corner.
 It compared 1,224 pin budgets at each corner in func and 1,216 in shift, a budget being one side of one pin in one copy.
 Of the budgets that it did not compare, 24 in func and 32 in shift belong to pins held constant in the flat design, which are ``scan_en``, ``partition_id`` and, in shift, ``rst_n``.
 The others are those of ``ret_flags[2]`` and ``ret_flags[3]`` in each copy, which drive no load in the top.
@@ -346,13 +348,15 @@ The sequence is as follows.
 #. At the next clk edge each reset register releases its copy, so every partition leaves reset one cycle after the top's registers.
 #. The top sends its first broadcast no earlier than the cycle in which it leaves reset. A broadcast reaches a partition's input registers two edges after it leaves the top (``BROADCAST_LATENCY``), so no partition misses a command to its reset.
 
-``rst_n`` must be held low for at least 4 cycles of clk and 3 of clk_csr.
+``rst_n`` must be held low for at least 4 rising edges of clk and 3 of clk_csr.
+A second synchroniser on clk_csr (``u_reset_synchronizer_main_csr``) releases ``rst_n`` to the register port's acknowledge synchroniser, so a register transfer that meets ``rst_n`` is carried out after it; it does not reach the partition.
 In scan mode the reset registers are bypassed and hold the partitions out of reset (``scan_mode`` forces the register's output high), so shift never resets a flop.
 
 The released reset crosses the spine in a cycle of its own and then has a whole cycle for the partition's reset tree.
 At the partition's pin it has the budget of the broadcast ports.
 The partition's sign-off (``make signoff-partition``) gives a recovery slack of 0.822 ns and a removal slack of 0.973 ns from ``rst_n`` at the slow corner in func.
 On the flat layout (``make check-flat-timing``) the worst recovery slack over all 16,578 reset endpoints of both levels is 1.508 ns at the slow corner and 4.830 ns at the fast corner in func, and the worst removal slack is 0.586 ns and 0.172 ns.
+On the top of commit ec27115 (16,580 reset endpoints) they are 2.007 and 5.022 ns for recovery and 0.442 and 0.105 ns for removal.
 The four-state simulation of the RTL (``make check-reset-x``) passed all 25 of its checks.
 
 The testbench catches a lost or stuck partition reset, but a release one cycle late cannot be seen at the top's ports, because the first broadcast reaches a partition three edges after it leaves reset.
@@ -377,7 +381,7 @@ Chain      Partition pins                Flops  Top ports in u_partition0, 1, 2,
 2          scan_in[2], scan_out[2]       1,144  2, 5, 8, 11
 =========  ============================  =====  ===============================================
 
-The top's own chains are ports 12 to 14 on clk (1,248, 1,249 and 1,249 flops) and port 15 on clk_csr (79 flops), 16 chains in all.
+The top's own chains are ports 12 to 14 on clk (1,248, 1,249 and 1,249 flops) and port 15 on clk_csr (81 flops), 16 chains in all.
 Every chain is shorter than the limit of 1,600 flops.
 
 Supply connection and IR drop
@@ -513,6 +517,11 @@ make handoff                      all four folders built, 11 files each
 ================================  ==========================================================================
 
 ``make signoff`` ran the first eighteen of these targets and ended with every part passed.
+
+On commit ec27115, with the top laid out again for design review E1 and the write-back ECO routing the changed nets in place, ``make signoff RECORD=1 THREADS=8`` from an empty build folder gave ``SIGNOFF PASS`` for the partition (29 checks) and for the partition after the ECO (30), and for the top (30) and the top with the changed partition (31), with the top's sign-off timing at setup +0.049 ns and hold +0.039 ns.
+Its own checks passed except ``make check-clocks`` and ``make check-clocks-eco``, 104 of 108 each: the top's flat skew at the slow corner is 0.711 ns on clk and 0.555 ns on clk_csr, over the target of 0.5 ns (``signoff/pending``, ``top_clock_skew``).
+Flat timing passed 28 of 28 before and after the ECO (setup +0.049 and +0.021 ns, hold +0.039 ns), and the budgets 82 of 82 (smallest margin 0.136 and 0.143 ns).
+``signoff run --release`` and ``make handoff`` were not run on this commit.
 
 The top's sign-off passed all 30 of the checks that apply to it, and its ECO configuration all 31.
 Its electrical check passed all 19 items, and no pin is over its capacitance limit at any corner.

@@ -441,3 +441,39 @@ fast corners. Figures before the clock tree use ideal clocks.
      - 0 (DRC and LVS pass)
      - 1,378 nets rerouted (sign-off: 1,626, goal met); 578,774 um2 of cells
      - flow_partition_eco.rst
+   * - top with design review E1 (c4c7daf), THREADS=8; finish repairing hold to 0.12 ns
+     - finish, detailed routing stopped after 47 rounds
+     - +0.06 (repaired, estimate)
+     - 0
+     - +0.12 (repaired, estimate)
+     - 0
+     - 47 router violations, over the descriptor SRAM
+     - 134 hold buffers; 2,326 cells changed
+     - flow_top_register_port.rst
+   * - top with E1, finish and timing ECO repairing hold to 0.06 ns (ec27115)
+     - timing ECO, GDS
+     - +0.05
+     - 0
+     - +0.05
+     - 0
+     - 0 (router)
+     - 3 + 2 hold buffers
+     - flow_top_register_port.rst
+   * - top with E1, tree stage with 16 leaf-balance rounds (scratch)
+     - clock tree
+     - +0.16
+     - 0
+     - +0.06
+     - not run
+     - not run
+     - top registers 3.438 to 3.737 ns (10 rounds: 3.086 to 3.737)
+     - flow_top_register_port.rst
+   * - make signoff from an empty folder on ec27115
+     - sign-off, PASS at all four configurations; make check-clocks 104 of 108
+     - +0.05 (top), +0.090 (partition)
+     - 0
+     - +0.05 (top), +0.093 (partition)
+     - 0
+     - 0 (DRC and LVS pass)
+     - flat clk skew 0.711 ns, clk_csr 0.555 ns (target 0.5)
+     - flow_top_register_port.rst

@@ -138,8 +138,17 @@ stage of the acknowledge synchroniser at 1.099 ns, and ``request_q``, ``csr_ack`
 at 1.21 ns. The registers behind the clk_csr clock gates (``csr_rdata``, the held request) arrive from 1.604
 ns. The leaf balance treats clk only.
 
-Neither change has been laid out: the top stays at 0.711 and 0.555 ns, listed in ``signoff/pending`` as
-``top_clock_skew``.
+A second scratch tree stage ran the leaf balance for clk_csr too, with the clock's name made a parameter of
+``flow/clock_balance.tcl`` (in the scratch copy only), 16 rounds on clk and at most 8 on clk_csr. It
+buffered 5 clk_csr leaf nets and ended after 4 rounds::
+
+    round 1: registers from 0.952 to 1.472 ns, median 1.450 ns, window from 1.172 ns
+    after: registers from 1.233 to 1.472 ns, median 1.450 ns
+
+Its repair ended at setup +0.10 ns and hold +0.06 ns. Both figures are tree-stage estimates.
+
+Neither change has been routed or committed. The top stays at 0.711 and 0.555 ns, listed in
+``signoff/pending`` as ``top_clock_skew``.
 
 Sign-off from an empty build folder
 -----------------------------------

@@ -477,3 +477,12 @@ fast corners. Figures before the clock tree use ideal clocks.
      - 0 (DRC and LVS pass)
      - flat clk skew 0.711 ns, clk_csr 0.555 ns (target 0.5)
      - flow_top_register_port.rst
+   * - top with E1, tree stage with 16 clk rounds and the leaf balance on clk_csr too (scratch)
+     - clock tree
+     - +0.10
+     - 0
+     - +0.06
+     - not run
+     - not run
+     - clk_csr registers 1.233 to 1.472 ns (without: 0.952 to 1.472)
+     - flow_top_register_port.rst

@@ -17,7 +17,7 @@ In a fresh clone of ec27115, with `build` a link to an empty folder, `make signo
 - The project's own checks of the new top passed, except the clock targets: scan shift through 3 and 16 chains, flat timing 28 of 28 (setup +0.049 ns, hold +0.039 ns), budgets 82 of 82, and the four-state reset check 25 of 25.
 - `make check-clocks` passed 104 of 108. At the slow corner the flat skew is 0.711 ns on clk and 0.555 ns on clk_csr, against a target of 0.5 ns. This is listed in signoff/pending as `top_clock_skew`.
 
-The clk skew has a known cause. The tree stage's leaf balance stopped at its limit of 10 rounds, with registers still 0.65 ns apart. A tree stage of the same placement with 16 rounds ended at 3.438 to 3.737 ns (run record, section Clock skew). The clk_csr registers that no clock gate feeds arrive 0.5 ns ahead of those behind the gates, and the leaf balance does not treat clk_csr. Neither fix has been laid out or signed off, and `signoff run --release` was not run on ec27115.
+The clk skew has a known cause. The tree stage's leaf balance stopped at its limit of 10 rounds, with registers still 0.65 ns apart. A tree stage of the same placement with 16 rounds ended at 3.438 to 3.737 ns (run record, section Clock skew). The clk_csr registers that no clock gate feeds arrive 0.5 ns ahead of those behind the gates, and the leaf balance does not treat clk_csr. A scratch tree stage that also balanced clk_csr ended its clk_csr registers at 1.233 to 1.472 ns. Neither fix has been routed, committed or signed off, and `signoff run --release` was not run on ec27115.
 
 The new top also needed a change in its finish stage. The routed hold repair now works to the 0.06 ns margin of the tree and global routing. At 0.12 ns it added 134 hold buffers north of the descriptor SRAM, and detailed routing did not converge there.
 

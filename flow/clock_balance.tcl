@@ -5,23 +5,23 @@
 # register gets buffers in front of its loads. A stronger driver for a late leaf was tried and made it later,
 # since its larger input slowed the branch above it.
 
-proc leaf_latency {pin corner} {
+proc leaf_latency {pin clock corner} {
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $found clk $corner]} {
+    if {![dict exists $found $clock $corner]} {
         return ""
     }
-    return [dict get $found clk $corner]
+    return [dict get $found $clock $corner]
 }
 
-# Mean slow-corner latency of the registers on each leaf net, and the median over all registers
-proc leaf_latencies {} {
+# Mean slow-corner latency of the registers of one clock on each leaf net, and the median over them
+proc leaf_latencies {clock} {
     sta::worst_slack_cmd max
     set leaves {}
     set all {}
     foreach pin [sta::all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-        set latency [leaf_latency $pin slow]
+        set latency [leaf_latency $pin $clock slow]
         if {$latency eq ""} continue
         dict lappend leaves [[$iterm getNet] getName] $latency
         lappend all $latency
@@ -35,7 +35,7 @@ proc leaf_latencies {} {
     return [list $median $means [lindex $sorted 0] [lindex $sorted end]]
 }
 
-proc balance_leaves {window delay_buffer rounds report} {
+proc balance_leaves {clock window delay_buffer rounds report} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $delay_buffer]
     set added 0
@@ -43,10 +43,10 @@ proc balance_leaves {window delay_buffer rounds report} {
     # The window hangs from the latest register before any buffer is added, so that a leaf that a buffer
     # takes past it does not drag the window after it
     estimate_parasitics -placement
-    set reference [lindex [leaf_latencies] 3]
+    set reference [lindex [leaf_latencies $clock] 3]
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
-        lassign [leaf_latencies] median means earliest latest
+        lassign [leaf_latencies $clock] median means earliest latest
         set low [expr {$reference - $window}]
         puts $channel [format "round %d: registers from %.3f to %.3f ns, median %.3f ns, window from %.3f ns" \
             $round [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {$median * 1e9}] [expr {$low * 1e9}]]
@@ -87,7 +87,7 @@ proc balance_leaves {window delay_buffer rounds report} {
         if {!$changed} break
     }
     estimate_parasitics -placement
-    lassign [leaf_latencies] median means earliest latest
+    lassign [leaf_latencies $clock] median means earliest latest
     puts $channel [format "after: registers from %.3f to %.3f ns, median %.3f ns" [expr {$earliest * 1e9}] \
         [expr {$latest * 1e9}] [expr {$median * 1e9}]]
     close $channel

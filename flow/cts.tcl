@@ -497,8 +497,10 @@ for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
 }
 # LEAF BALANCE
-# The tree builder does not balance the trees behind the clock gates against the free registers of a band
-balance_leaves $top_clock_leaf_window $clock_leaf_buffer $top_clock_leaf_rounds $out/cts_leaves.rpt
+# The tree builder does not balance the trees behind the clock gates against the free registers of a band,
+# on either clock: on clk_csr the reset and acknowledge synchronisers ran 0.5 ns ahead of the gated registers
+balance_leaves clk $top_clock_leaf_window $clock_leaf_buffer $top_clock_leaf_rounds $out/cts_leaves.rpt
+balance_leaves clk_csr $top_clock_leaf_window $clock_leaf_buffer $top_clock_leaf_rounds $out/cts_leaves_csr.rpt
 detailed_placement -max_displacement $detail_max_displacement
 estimate_parasitics -placement
 
@@ -573,7 +575,7 @@ proc clock_path {net} {
     }
     return $cells
 }
-lassign [leaf_latencies] median means earliest latest
+lassign [leaf_latencies clk] median means earliest latest
 set ranked [lsort -real -index 1 [lmap name [dict keys $means] {list $name [dict get $means $name]}]]
 foreach {title entries} [list "latest leaf nets" [lrange $ranked end-4 end] "earliest leaf nets" [lrange $ranked 0 4]] {
     puts $channel $title

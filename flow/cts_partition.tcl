@@ -72,7 +72,7 @@ set ::clock_tree_built 1
 read_constraints [flow_sdc_files]
 
 # LEAF BALANCE
-balance_leaves $clock_leaf_window $clock_leaf_buffer $clock_leaf_rounds $out/cts_leaves.rpt
+balance_leaves clk $clock_leaf_window $clock_leaf_buffer $clock_leaf_rounds $out/cts_leaves.rpt
 detailed_placement -max_displacement $detail_max_displacement
 estimate_parasitics -placement
 

@@ -50,8 +50,9 @@ set top_partition_skew 0.26e-9
 # Eight bands of 340 um by 431 um, each with a tree of its own under the matched band tree
 set top_clock_bands 8
 # A free register sits up to 1.3 ns ahead of a gated one, and each round gives an early leaf one more buffer
+# of about 0.09 ns, so that the rounds must reach 15; the balance stops at the first round that adds none
 set top_clock_leaf_window 0.30e-9
-set top_clock_leaf_rounds 10
+set top_clock_leaf_rounds 20
 set top_balance_rounds 12
 set top_balance_tolerance 0.06e-9
 # The sign-off's limit at the typical corner is 150 ps

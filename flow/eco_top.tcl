@@ -148,27 +148,56 @@ read_spef -corner slow $out/final_slow.spef
 read_spef -corner typical $out/final_nominal.spef
 read_spef -corner fast $out/final_fast.spef
 
-# SETUP AND HOLD
-repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 \
-    -max_utilization $repair_max_utilization($design) -skip_buffer_removal
-repair_timing -hold -hold_margin $routed_hold_margin -max_utilization $repair_max_utilization($design)
-report_corner_slack "repaired" $report
+# SETUP AND HOLD, AND ROUTING
+# Routing the changed nets can move the wires of a path that was repaired on the estimate: on the top of
+# a3c31a1 one register-port read path lost 0.08 ns when the first round's wires were routed again, and read
+# -0.02 ns extracted. So the stage repairs, routes and extracts in rounds, each from the extraction of the
+# round before, until every corner meets setup and hold or the rounds run out.
+set eco_rounds 3
+for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+    if {$eco_round > 1} {
+        set snapshot [routed_snapshot]
+        remove_fillers
+        global_route -start_incremental
+        read_spef -corner slow $out/eco_slow.spef
+        read_spef -corner typical $out/eco_nominal.spef
+        read_spef -corner fast $out/eco_fast.spef
+    }
+    repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 \
+        -max_utilization $repair_max_utilization($design) -skip_buffer_removal
+    repair_timing -hold -hold_margin $routed_hold_margin -max_utilization $repair_max_utilization($design)
+    report_corner_slack "repaired $eco_round" $report
 
-# ROUTE THE CHANGES
-detailed_placement -max_displacement $detail_max_displacement
-destroy_touched_wires $snapshot
-global_route -end_incremental {*}[expr {$route_allow_congestion($design) ? "-allow_congestion" : ""}]
-set route_args [list -output_drc $out/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1]
-detailed_route {*}$route_args
-for {set round 1} {$route_antenna_repair($design) && $round <= $routing_antenna_rounds && [check_antennas]} \
-    {incr round} {
-    repair_antennas $diode_cell -iterations 1
+    detailed_placement -max_displacement $detail_max_displacement
+    destroy_touched_wires $snapshot
+    global_route -end_incremental {*}[expr {$route_allow_congestion($design) ? "-allow_congestion" : ""}]
+    set route_args [list -output_drc $out/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1]
     detailed_route {*}$route_args
+    for {set round 1} {$route_antenna_repair($design) && $round <= $routing_antenna_rounds && [check_antennas]} \
+        {incr round} {
+        repair_antennas $diode_cell -iterations 1
+        detailed_route {*}$route_args
+    }
+    filler_placement $fill_cells
+    global_connect
+
+    # Extracted timing of the round; the typical corner reads the nominal extraction, as in finish
+    extract_corner_parasitics $rcx_rules eco {slow fast}
+    read_spef -corner typical $out/eco_nominal.spef
+    set met 1
+    foreach corner $repair_corners {
+        foreach delay {max min} {
+            if {[lindex [corner_slack $corner $delay] 0] < 0} {
+                set met 0
+            }
+        }
+    }
+    report_corner_slack "eco $eco_round" $report
+    puts "eco: round $eco_round [expr {$met ? {meets setup and hold} : {misses setup or hold}}] at the extracted parasitics"
+    if {$met} break
 }
 
-# FILL AND CHECKS
-filler_placement $fill_cells
-global_connect
+# CHECKS
 check_placement -verbose
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
@@ -183,7 +212,6 @@ write_verilog $out/eco.v
 
 # EXTRACTED TIMING
 set repair_corners {slow fast}
-extract_corner_parasitics $rcx_rules eco $repair_corners
 report_corner_slack "eco" $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $report

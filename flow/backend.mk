@@ -85,12 +85,21 @@ $(TOP)/final.odb: $(TOP)/final.sha
 	$(call openroad,nsu_top,finish)
 
 # The last misses of the routed top are mended by a timing ECO on its routed database; eco.odb is the
-# top's final layout
+# top's final layout. The ECO runs in rounds, each a session of its own that starts from the round before,
+# until a round's extracted setup and hold meet (eco_round.txt says "met") or ECO_ROUNDS have run.
+ECO_ROUNDS := 3
 $(TOP)/eco.sha: $(TOP)/final.odb FORCE
 	$(call stamp,$< $(TOP)/final_slow.spef $(TOP)/final_nominal.spef $(TOP)/final_fast.spef flow/eco_top.tcl \
 		flow/route_layers.tcl flow/check_supplies.tcl $(TOP_BACKEND_COMMON))
 $(TOP)/eco.odb: $(TOP)/eco.sha
-	$(call openroad,nsu_top,eco_top)
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		echo "eco-top: round $$round"; \
+		ECO_ROUND=$$round DESIGN=nsu_top OUT=$(@D) THREADS=$(THREADS) PARTITION_VIEWS=$(TOP_VIEWS) \
+			PARTITION_SCAN_REPORT=$(PARTITION)/scan_chains.rpt $(OPENROAD) -no_init -no_splash -exit \
+			-threads $(THREADS) -log $(@D)/eco_top_$$round.log flow/eco_top.tcl || exit 1; \
+		grep -qx met $(@D)/eco_round.txt && exit 0; \
+	done; \
+	echo "eco-top: extracted setup or hold still missed after $(ECO_ROUNDS) rounds; the sign-off judges eco.odb"
 
 $(TOP)/gds.sha: $(TOP)/eco.odb $(PARTITION)/final.gds FORCE
 	$(call stamp,$(TOP)/eco.def $(TOP_VIEWS)/nsu_partition.lef $(PARTITION)/final.gds flow/gds.py)

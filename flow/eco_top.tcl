@@ -13,10 +13,19 @@ set eco_clock_slew_limit 0.150e-9
 set eco_clock_slew_margin 0.005e-9
 set eco_clock_buffer sg13g2_buf_16
 
+# ROUNDS
+# Routing the changed nets can move the wires of a path that was repaired on the estimate: on the top of
+# a3c31a1 one register-port read path read +0.06 ns on the parasitics of finish and -0.02 ns once the ECO's
+# 167 touched nets were routed again. So the stage runs in rounds (ECO_ROUND, from the make rule). Round 1
+# starts from finish; each later round starts from the database and extraction of the round before. Each
+# round is a session of its own, because extraction drops the router's patches from the database in memory.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source [expr {$eco_round == 1 ? "final" : "eco"}]
+
 set repair_corners {slow typical fast}
 # The same hold margin as the finish stage
 set routed_hold_margin $hold_margin
-open_corner_checkpoint final
+open_corner_checkpoint $source
 set ::clock_tree_built 1
 read_constraints [flow_sdc_files]
 set_flow_rc $repair_corners
@@ -27,13 +36,21 @@ foreach {layer adjustment} $route_layer_adjustment($design) {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
-# finish wrote the typical corner's parasitics, at nominal capacitance, as final_nominal.spef
-read_spef -corner slow $out/final_slow.spef
-read_spef -corner typical $out/final_nominal.spef
-read_spef -corner fast $out/final_fast.spef
+# finish and each round write the typical corner's parasitics, at nominal capacitance, as SOURCE_nominal.spef
+proc read_source_parasitics {} {
+    global out source
+    read_spef -corner slow $out/${source}_slow.spef
+    read_spef -corner typical $out/${source}_nominal.spef
+    read_spef -corner fast $out/${source}_fast.spef
+}
+read_source_parasitics
 set report $out/eco_timing.rpt
-file delete $report
-report_corner_slack "final" $report
+set round_file $out/eco_round.txt
+if {$eco_round == 1} {
+    file delete $report
+}
+file delete $round_file
+report_corner_slack [expr {$eco_round == 1 ? "final" : "eco [expr {$eco_round - 1}]"}] $report
 set block [ord::get_db_block]
 
 # CLOCK PINS OVER THE SLEW LIMIT
@@ -82,8 +99,12 @@ set snapshot [routed_snapshot]
 remove_fillers
 global_route -start_incremental
 
+# The clock pins and SRAM outputs are mended in round 1 only
 set limit [expr {($eco_clock_slew_limit - $eco_clock_slew_margin) * 1e9}]
-set misses [clock_slew_misses $limit]
+set misses {}
+if {$eco_round == 1} {
+    set misses [clock_slew_misses $limit]
+}
 set added 0
 foreach miss $misses {
     lassign $miss net driver over
@@ -117,6 +138,9 @@ sta::redirect_string_begin
 report_check_types -max_capacitance -violators
 set violators [sta::redirect_string_end]
 set macro_buffers 0
+if {$eco_round > 1} {
+    set violators ""
+}
 foreach {match name} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
     set pin [get_pins $name]
     if {[lsearch -exact [lmap other $macro_outputs {get_full_name $other}] $name] < 0} continue
@@ -144,60 +168,29 @@ foreach {match name} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d
 puts "eco: $macro_buffers SRAM output buffers"
 # The new nets have no global route yet: they are estimated from placement, and the others read back
 estimate_parasitics -placement
-read_spef -corner slow $out/final_slow.spef
-read_spef -corner typical $out/final_nominal.spef
-read_spef -corner fast $out/final_fast.spef
+read_source_parasitics
 
-# SETUP AND HOLD, AND ROUTING
-# Routing the changed nets can move the wires of a path that was repaired on the estimate: on the top of
-# a3c31a1 one register-port read path lost 0.08 ns when the first round's wires were routed again, and read
-# -0.02 ns extracted. So the stage repairs, routes and extracts in rounds, each from the extraction of the
-# round before, until every corner meets setup and hold or the rounds run out.
-set eco_rounds 3
-for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
-    if {$eco_round > 1} {
-        set snapshot [routed_snapshot]
-        remove_fillers
-        global_route -start_incremental
-        read_spef -corner slow $out/eco_slow.spef
-        read_spef -corner typical $out/eco_nominal.spef
-        read_spef -corner fast $out/eco_fast.spef
-    }
-    repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 \
-        -max_utilization $repair_max_utilization($design) -skip_buffer_removal
-    repair_timing -hold -hold_margin $routed_hold_margin -max_utilization $repair_max_utilization($design)
-    report_corner_slack "repaired $eco_round" $report
+# SETUP AND HOLD
+repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 \
+    -max_utilization $repair_max_utilization($design) -skip_buffer_removal
+repair_timing -hold -hold_margin $routed_hold_margin -max_utilization $repair_max_utilization($design)
+report_corner_slack "repaired $eco_round" $report
 
-    detailed_placement -max_displacement $detail_max_displacement
-    destroy_touched_wires $snapshot
-    global_route -end_incremental {*}[expr {$route_allow_congestion($design) ? "-allow_congestion" : ""}]
-    set route_args [list -output_drc $out/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1]
+# ROUTE THE CHANGES
+detailed_placement -max_displacement $detail_max_displacement
+destroy_touched_wires $snapshot
+global_route -end_incremental {*}[expr {$route_allow_congestion($design) ? "-allow_congestion" : ""}]
+set route_args [list -output_drc $out/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$route_antenna_repair($design) && $round <= $routing_antenna_rounds && [check_antennas]} \
+    {incr round} {
+    repair_antennas $diode_cell -iterations 1
     detailed_route {*}$route_args
-    for {set round 1} {$route_antenna_repair($design) && $round <= $routing_antenna_rounds && [check_antennas]} \
-        {incr round} {
-        repair_antennas $diode_cell -iterations 1
-        detailed_route {*}$route_args
-    }
-    filler_placement $fill_cells
-    global_connect
-
-    # Extracted timing of the round; the typical corner reads the nominal extraction, as in finish
-    extract_corner_parasitics $rcx_rules eco {slow fast}
-    read_spef -corner typical $out/eco_nominal.spef
-    set met 1
-    foreach corner $repair_corners {
-        foreach delay {max min} {
-            if {[lindex [corner_slack $corner $delay] 0] < 0} {
-                set met 0
-            }
-        }
-    }
-    report_corner_slack "eco $eco_round" $report
-    puts "eco: round $eco_round [expr {$met ? {meets setup and hold} : {misses setup or hold}}] at the extracted parasitics"
-    if {$met} break
 }
 
-# CHECKS
+# FILL AND CHECKS
+filler_placement $fill_cells
+global_connect
 check_placement -verbose
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
@@ -211,8 +204,22 @@ write_def $out/eco.def
 write_verilog $out/eco.v
 
 # EXTRACTED TIMING
+# After the database and DEF are written, because extraction drops the router's patches
 set repair_corners {slow fast}
-report_corner_slack "eco" $report
+extract_corner_parasitics $rcx_rules eco $repair_corners
+set met 1
+foreach corner $repair_corners {
+    foreach delay {max min} {
+        if {[lindex [corner_slack $corner $delay] 0] < 0} {
+            set met 0
+        }
+    }
+}
+report_corner_slack "eco $eco_round" $report
+set channel [open $round_file w]
+puts $channel [expr {$met ? "met" : "missed"}]
+close $channel
+puts "eco: round $eco_round [expr {$met ? {meets setup and hold} : {misses setup or hold}}] at the extracted parasitics"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $report
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $report
 report_design_area >> $report

@@ -522,6 +522,8 @@ On commit ec27115, with the top laid out again for design review E1 and the writ
 Its own checks passed except ``make check-clocks`` and ``make check-clocks-eco``, 104 of 108 each: the top's flat skew at the slow corner is 0.711 ns on clk and 0.555 ns on clk_csr, over the target of 0.5 ns (``signoff/pending``, ``top_clock_skew``).
 Flat timing passed 28 of 28 before and after the ECO (setup +0.049 and +0.021 ns, hold +0.039 ns), and the budgets 82 of 82 (smallest margin 0.136 and 0.143 ns).
 ``signoff run --release`` and ``make handoff`` were not run on this commit.
+From commit a3c31a1 the top's tree stage balances the leaves of ``clk_csr`` as well as ``clk``, and from 720bfcf the top's timing ECO runs in rounds until its extracted timing meets.
+The run of commit bca8814 from an empty build folder met the flat skew target (0.402 ns on clk and 0.272 ns on clk_csr at the slow corner) but failed the top's sign-off on routing and drc, so the top of ec27115 stays the signed-off top with design review E1; the runs are in ``runs/flow_top_clock_balance.rst``.
 
 The top's sign-off passed all 30 of the checks that apply to it, and its ECO configuration all 31.
 Its electrical check passed all 19 items, and no pin is over its capacitance limit at any corner.

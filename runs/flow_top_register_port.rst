@@ -147,8 +147,9 @@ buffered 5 clk_csr leaf nets and ended after 4 rounds::
 
 Its repair ended at setup +0.10 ns and hold +0.06 ns. Both figures are tree-stage estimates.
 
-Neither change has been routed or committed. The top stays at 0.711 and 0.555 ns, listed in
-``signoff/pending`` as ``top_clock_skew``.
+At ec27115 neither change had been routed or committed, and the top stayed at 0.711 and 0.555 ns. Both
+changes landed in a3c31a1; their layouts are in the record "Top: clock leaves balanced on both clocks, and
+the timing ECO in rounds".
 
 Sign-off from an empty build folder
 -----------------------------------

@@ -486,3 +486,39 @@ fast corners. Figures before the clock tree use ideal clocks.
      - not run
      - clk_csr registers 1.233 to 1.472 ns (without: 0.952 to 1.472)
      - flow_top_register_port.rst
+   * - make signoff from an empty folder on a3c31a1 (leaf balance on both clocks, 20 rounds), stopped after the timing miss
+     - sign-off, partition PASS; top slack 37 of 39
+     - -0.021 (top, flat and sign-off)
+     - -0.021
+     - +0.06 (top, stage)
+     - 0
+     - 0 (router)
+     - flat skew clk 0.392 ns, clk_csr 0.275 ns; make check-clocks 108 of 108
+     - flow_top_clock_balance.rst
+   * - top timing ECO in rounds (bca8814), on the build folder of the run above
+     - timing ECO, round 2
+     - +0.06 (stage); flat +0.059
+     - 0
+     - +0.06 (stage); flat +0.063
+     - 0
+     - 0 (router)
+     - round 2: 1 cell upsized, 21 changed, 29 nets rerouted
+     - flow_top_clock_balance.rst
+   * - make signoff from an empty folder on bca8814
+     - sign-off: partition PASS (29, 30); top FAIL (routing, drc)
+     - +0.075 (top), +0.090 (partition)
+     - 0
+     - +0.061 (top), +0.093 (partition)
+     - 0
+     - top: 7,607 / 1,530 / 718 minimum-area misses on Metal2 / 3 / 4, the ECO's database written after extraction
+     - flat skew clk 0.402 ns, clk_csr 0.272 ns; own checks all pass
+     - flow_top_clock_balance.rst
+   * - top timing ECO, each round a session (720bfcf), on the build folder of a3c31a1
+     - timing ECO, round 2; signoff --only routing,slack
+     - +0.061 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - routing 6 of 6
+     - round 2: 21 cells changed, 31 nets rerouted
+     - flow_top_clock_balance.rst

@@ -9,17 +9,17 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 
 The picture is the top at commit ec27115, with design review E1, before the write-back ECO. `flow/picture.py` drew it with the arguments of `make pictures` from the GDS of that layout (run record "Top: layout after the register-port reset change"). Release 1.1's top after the ECO is in [runs/nsu_top_eco_layout.png](runs/nsu_top_eco_layout.png) and before it in [runs/nsu_top_layout.png](runs/nsu_top_layout.png). The partition, which E1 does not change, is in [runs/nsu_partition_layout.png](runs/nsu_partition_layout.png), and after the in-place ECO in [runs/nsu_partition_eco_inplace_layout.png](runs/nsu_partition_eco_inplace_layout.png).
 
-**Status: the RTL carries design review E1, which release 1.1 lacks. Its new top layout is not a release, because it misses the flat clock skew target.** E1 (commit c4c7daf) mends a register-port fault: a transfer met by `rst_n` while the clk side's acknowledge was crossing back to clk_csr was acknowledged during the reset, so a write was undone by the reset and a read returned data from before it. `rst_n` now also clears the acknowledge synchroniser through a third reset synchroniser on clk_csr, and the testbench run `reset_main` resets `rst_n` at its minimum length in each clk cycle of a write and of a read. That run fails on the RTL of release 1.1 and passes on the new RTL, at LANES = 2 and 1.
+**Status: the RTL carries design review E1, which release 1.1 lacks. No layout with E1 is a release yet: the one signed off misses the flat clock skew target, and the one that meets it failed sign-off through a flow fault that is mended but not yet rerun from an empty folder.** E1 (commit c4c7daf) mends a register-port fault: a transfer met by `rst_n` while the clk side's acknowledge was crossing back to clk_csr was acknowledged during the reset, so a write was undone by the reset and a read returned data from before it. `rst_n` now also clears the acknowledge synchroniser through a third reset synchroniser on clk_csr, and the testbench run `reset_main` resets `rst_n` at its minimum length in each clk cycle of a write and of a read. That run fails on the RTL of release 1.1 and passes on the new RTL, at LANES = 2 and 1.
 
-In a fresh clone of ec27115, with `build` a link to an empty folder, `make signoff RECORD=1 THREADS=8` rebuilt both levels and the write-back ECO in 2 h 12 min on 15 cores. It ended with `make signoff: a part failed`, and the failed parts were `check-clocks` and `check-clocks-eco`. Its verdicts are in runs/flow_top_register_port.rst:
-- `SIGNOFF PASS nsu_partition` (29 checks) and `SIGNOFF PASS nsu_partition_eco` (30). The partition and its in-place ECO come out as before: 1,626 nets rerouted by the sign-off's count, setup +0.020 ns and hold +0.092 ns after the ECO.
-- `SIGNOFF PASS nsu_top` (30 checks) and `SIGNOFF PASS nsu_top_eco` (31). The top's sign-off timing is setup +0.049 ns and hold +0.039 ns (release 1.1: +0.064 and +0.098 ns), with 0 DRC markers and LVS passing, and its ECO configuration finds 0 cells added, removed or moved and 0 nets rerouted.
-- The project's own checks of the new top passed, except the clock targets: scan shift through 3 and 16 chains, flat timing 28 of 28 (setup +0.049 ns, hold +0.039 ns), budgets 82 of 82, and the four-state reset check 25 of 25.
-- `make check-clocks` passed 104 of 108. At the slow corner the flat skew is 0.711 ns on clk and 0.555 ns on clk_csr, against a target of 0.5 ns. This is listed in signoff/pending as `top_clock_skew`.
+Three layouts of the top with E1 have run, each from an empty build folder in a fresh clone with `make signoff RECORD=1 THREADS=8` on 15 cores. The partition and its write-back ECO passed in all three: `SIGNOFF PASS nsu_partition` (29 checks) and `SIGNOFF PASS nsu_partition_eco` (30), with 1,626 nets rerouted by the sign-off's count, setup +0.020 ns and hold +0.092 ns after the ECO.
+- **ec27115** (runs/flow_top_register_port.rst): `SIGNOFF PASS nsu_top` (30 checks) and `SIGNOFF PASS nsu_top_eco` (31), setup +0.049 ns and hold +0.039 ns, 0 DRC markers, LVS passing. Every own check passed but `make check-clocks`, 104 of 108: the flat skew at the slow corner is 0.711 ns on clk and 0.555 ns on clk_csr, against 0.5 ns. The tree stage's leaf balance had stopped at its limit of 10 rounds on clk and did not treat clk_csr.
+- **a3c31a1** balances the leaves of both clocks, with up to 20 rounds (clk needs 15). In its run, stopped at 19:36 UTC once the result below was known, the flat skew was 0.392 ns on clk and 0.275 ns on clk_csr (108 of 108), but the top's timing ECO left one register-port read path 0.021 ns short, and the sign-off's slack check failed (37 of 39) (runs/flow_top_clock_balance.rst).
+- **bca8814** lets the timing ECO repeat its repair and routing until the extracted timing meets. Its run gave flat skew 0.402 ns on clk and 0.272 ns on clk_csr, passed every own check (clocks 108 of 108, flat timing 28 of 28, budgets 82 of 82, reset 25 of 25) and the top's slack check (setup +0.075 ns, hold +0.061 ns), but `SIGNOFF FAIL nsu_top` and `nsu_top_eco` on routing and drc: the ECO wrote the top's database after its extraction, which drops the router's patches, and the layout came out with 9,855 minimum-area misses.
+- **720bfcf** runs each ECO round as a session of its own and writes the database before extracting. On the database of a3c31a1 its second round met, and `signoff run --only routing,slack` passed (routing 6 of 6; slack 39 of 39, setup +0.061 ns, hold +0.063 ns). It has not run from an empty folder, so no top with E1 both meets the skew target and has `SIGNOFF PASS`. This stays in signoff/pending as `top_clock_skew`. `signoff run --release` and `make handoff` were not run on any of these commits.
 
-The clk skew has a known cause. The tree stage's leaf balance stopped at its limit of 10 rounds, with registers still 0.65 ns apart. A tree stage of the same placement with 16 rounds ended at 3.438 to 3.737 ns (run record, section Clock skew). The clk_csr registers that no clock gate feeds arrive 0.5 ns ahead of those behind the gates, and the leaf balance does not treat clk_csr. A scratch tree stage that also balanced clk_csr ended its clk_csr registers at 1.233 to 1.472 ns. Neither fix has been routed, committed or signed off, and `signoff run --release` was not run on ec27115.
+The runs also showed that two runs of the same inputs at the same thread count can differ: the top's tree stage mirrored 15,707 cells in one run and 15,706 in the other, from the same placement.
 
-The new top also needed a change in its finish stage. The routed hold repair now works to the 0.06 ns margin of the tree and global routing. At 0.12 ns it added 134 hold buffers north of the descriptor SRAM, and detailed routing did not converge there.
+The top of ec27115 also needed a change in its finish stage. The routed hold repair now works to the 0.06 ns margin of the tree and global routing. At 0.12 ns it added 134 hold buffers north of the descriptor SRAM, and detailed routing did not converge there.
 
 **Release 1.1 is commit 70b0f5e**, signed off at both levels and on the write-back ECO, without E1. From an empty build folder it gave `SIGNOFF PASS` at all four configurations (29, 30, 30 and 31 checks), passed every own check, and passed `signoff run --release` on each configuration (runs/release_1.1.rst). Its layouts are byte for byte those of release 1.0 (commit c6f9643). Its ECO routes every signal wire again (16,211 nets rerouted by the sign-off's count). Since f1d75fe the ECO routes only the changed nets in place. Besides the new nets and the 124 old nets whose pins changed, the router moves 512 untouched nets. That miss stays in signoff/pending as `eco_changed_nets_only`. The RTL was frozen at commit f4550b2 and has changed since only by the design review's D1, D3 and D5 (commit 2193ae9) and E1 (commit c4c7daf). The ECO's RTL change is a patch in eco/.
 
@@ -37,9 +37,9 @@ Each figure names the command that made it and the commit of the flow and RTL th
 | Top setup and hold, extracted, slow and fast corners | met | setup +0.049 ns, hold +0.039 ns; +0.05 ns and +0.05 ns in the stage's own extraction (release 1.1: +0.064 ns, +0.098 ns) | `make signoff RECORD=1` (ec27115) |
 | Flat timing across both levels, stitched parasitics, both corners and modes | met | 28 of 28: setup +0.049 ns, hold +0.039 ns, recovery +2.007 ns, removal +0.105 ns (release 1.1: setup +0.064 ns, hold +0.093 ns) | `make check-flat-timing`, `make signoff RECORD=1` (ec27115; release 1.1 at 70b0f5e) |
 | Partition budgets in the four placed copies, both corners and modes | met | 82 of 82, smallest margin 0.136 ns (release 1.1: 0.397 ns) | `make check-budgets`, `make signoff RECORD=1` (ec27115; release 1.1 at 70b0f5e) |
-| Flat clock skew, slow / fast | at most 0.5 ns | **not met**: clk 0.711 / 0.286 ns, clk_csr 0.555 / 0.233 ns (release 1.1: clk 0.385 / 0.161 ns, within the target); signoff/pending `top_clock_skew` | `make check-clocks`, `make signoff RECORD=1` (ec27115; release 1.1 at 70b0f5e) |
+| Flat clock skew, slow / fast | at most 0.5 ns | **not met by a signed-off top**: ec27115, signed off, clk 0.711 / 0.286 ns, clk_csr 0.555 / 0.233 ns; bca8814, whose top failed sign-off on routing and drc, clk 0.402 / 0.162 ns, clk_csr 0.272 / 0.113 ns (release 1.1: clk 0.385 / 0.161 ns); signoff/pending `top_clock_skew` | `make check-clocks`, `make signoff RECORD=1` (ec27115 and bca8814; release 1.1 at 70b0f5e) |
 | Partition skew in context, slow / fast | at most 0.35 ns | 0.326 to 0.328 / 0.137 ns | `make check-clocks`, `make signoff RECORD=1` (ec27115; the same at 70b0f5e) |
-| Mean clk latency | at most 4.0 ns | 3.300 ns (latest register 3.625 ns) | `make check-clocks`, `make signoff RECORD=1` (ec27115) |
+| Mean clk latency | at most 4.0 ns | 3.300 ns (latest register 3.625 ns) at ec27115; 3.366 ns (latest 3.604 ns) at bca8814 | `make check-clocks`, `make signoff RECORD=1` (ec27115, bca8814) |
 | Partition clock skew alone | | 0.337 ns | `make signoff RECORD=1` (4d67829; repeated at c6f9643, 70b0f5e and ec27115) |
 | Spine utilisation, placed (review R11) | at most 70% | 50.3% of a 431 um spine | `make check-floorplan-top`, `make signoff RECORD=1` (ec27115; the same at 4d67829, c6f9643 and 70b0f5e) |
 | Partition outline | 1.5 : 1 at 54%, die at most 1,200,200 um2 | 1,339.68 x 895.86 um, 1,200,166 um2 | `make signoff RECORD=1` (4d67829; repeated at c6f9643, 70b0f5e and ec27115) |

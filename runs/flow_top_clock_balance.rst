@@ -199,3 +199,10 @@ database::
     PASS  slack        39 of 39 items passed, 44 s
     PASS  routing      6 of 6 items passed, 114 s
     figures: wire_length_um=2.425e+06 period_ns=7.14 setup_slack_ns=0.060575 hold_slack_ns=0.06292
+
+A second run, ``signoff run signoff/nsu_top.toml --only drc,lvs,antenna,routing,slack`` on the same
+database with the GDS written from it, passed antenna, slack and routing again. Its lvs check reported an
+ERROR, ``inside/nsu_partition: nothing shows that this macro is clean``: a run with ``--only`` and its own
+``--out`` does not find the partition's own sign-off, which the full run supplies. Its DRC decks had not
+ended when this record was written (one of the extra decks, 0 markers). Whether the 2 M2.a and 3 M2.b
+markers of the run of bca8814 also come from the missing patches is therefore not yet known.

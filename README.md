@@ -15,7 +15,7 @@ Three layouts of the top with E1 have run, each from an empty build folder in a 
 - **ec27115** (runs/flow_top_register_port.rst): `SIGNOFF PASS nsu_top` (30 checks) and `SIGNOFF PASS nsu_top_eco` (31), setup +0.049 ns and hold +0.039 ns, 0 DRC markers, LVS passing. Every own check passed but `make check-clocks`, 104 of 108: the flat skew at the slow corner is 0.711 ns on clk and 0.555 ns on clk_csr, against 0.5 ns. The tree stage's leaf balance had stopped at its limit of 10 rounds on clk and did not treat clk_csr.
 - **a3c31a1** balances the leaves of both clocks, with up to 20 rounds (clk needs 15). In its run, stopped at 19:36 UTC once the result below was known, the flat skew was 0.392 ns on clk and 0.275 ns on clk_csr (108 of 108), but the top's timing ECO left one register-port read path 0.021 ns short, and the sign-off's slack check failed (37 of 39) (runs/flow_top_clock_balance.rst).
 - **bca8814** lets the timing ECO repeat its repair and routing until the extracted timing meets. Its run gave flat skew 0.402 ns on clk and 0.272 ns on clk_csr, passed every own check (clocks 108 of 108, flat timing 28 of 28, budgets 82 of 82, reset 25 of 25) and the top's slack check (setup +0.075 ns, hold +0.061 ns), but `SIGNOFF FAIL nsu_top` and `nsu_top_eco` on routing and drc: the ECO wrote the top's database after its extraction, which drops the router's patches, and the layout came out with 9,855 minimum-area misses.
-- **720bfcf** runs each ECO round as a session of its own and writes the database before extracting. On the database of a3c31a1 its second round met, and `signoff run --only routing,slack` passed (routing 6 of 6; slack 39 of 39, setup +0.061 ns, hold +0.063 ns). It has not run from an empty folder, so no top with E1 both meets the skew target and has `SIGNOFF PASS`. This stays in signoff/pending as `top_clock_skew`. `signoff run --release` and `make handoff` were not run on any of these commits.
+- **720bfcf** runs each ECO round as a session of its own and writes the database before extracting. On the database of a3c31a1 its second round met, and `signoff run --only routing,slack` passed (routing 6 of 6; slack 39 of 39, setup +0.061 ns, hold +0.063 ns); its DRC on that database had not ended when this was written. It has not run from an empty folder, so no top with E1 both meets the skew target and has `SIGNOFF PASS`. This stays in signoff/pending as `top_clock_skew`. `signoff run --release` and `make handoff` were not run on any of these commits.
 
 The runs also showed that two runs of the same inputs at the same thread count can differ: the top's tree stage mirrored 15,707 cells in one run and 15,706 in the other, from the same placement.
 

@@ -88,7 +88,7 @@ The port is a four-phase handshake on clk_csr.
 
 The port takes a request only when its previous handshake has returned to idle on both sides.
 An access takes a few cycles of each clock, and a descriptor access can wait for the step's own reads of the descriptor SRAM.
-With the nominal clocks, ``csr_ack`` rises on the third clk_csr edge after the edge that samples ``csr_req`` (later for a descriptor access that waits), and it falls on the first edge that samples ``csr_req`` low.
+With the nominal clocks, ``csr_ack`` rises on the third clk_csr edge after the edge that samples ``csr_req`` (later for a descriptor access that waits, and on the fourth for a request that the first clk_csr edge after ``rst_n`` rises samples), and it falls on the first edge that samples ``csr_req`` low.
 A held descriptor write (section Descriptor) keeps ``csr_ack`` low until the step ends.
 ``csr_rdata`` is not defined for a write.
 

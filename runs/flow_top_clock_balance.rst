@@ -204,5 +204,101 @@ A second run, ``signoff run signoff/nsu_top.toml --only drc,lvs,antenna,routing,
 database with the GDS written from it, passed antenna, slack and routing again. Its lvs check reported an
 ERROR, ``inside/nsu_partition: nothing shows that this macro is clean``: a run with ``--only`` and its own
 ``--out`` does not find the partition's own sign-off, which the full run supplies. Its DRC decks had not
-ended when this record was written (one of the extra decks, 0 markers). Whether the 2 M2.a and 3 M2.b
-markers of the run of bca8814 also come from the missing patches is therefore not yet known.
+ended when that run was stopped (one of the extra decks, 0 markers). The run of 868457d below built the same
+top database byte for byte, and its DRC of that layout has 0 markers.
+
+Sign-off from an empty build folder at 868457d
+----------------------------------------------
+
+Commit 868457d carries the flow of 720bfcf unchanged; it differs from it only in records and in the
+interface document. In a fresh clone of it, with ``build`` a link to an empty folder, ``make signoff
+RECORD=1 THREADS=8`` ran from 00:02 to 03:00 UTC (2 h 58 min; for its first 68 minutes a scratch
+``signoff run --only drc -j 4`` on the database of the section above ran beside it, and was stopped by its
+time-out before the kit's main deck) and ended::
+
+    SIGNOFF PASS nsu_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS nsu_partition_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS nsu_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS nsu_top_eco: 31 passed; not applicable: rebuilt, faults, record
+    make signoff: every part passed
+
+The partition's figures in ``runs/signoff.csv`` are unchanged from ec27115. The top's tree stage mirrored
+15,707 cells, as in the run of a3c31a1, and ``place.odb``, ``cts.odb``, ``route.odb``, ``final.odb`` and
+``eco.odb`` of the top have the same MD5 sums as the build folder of a3c31a1 after the ECO of 720bfcf (section
+"The ECO in sessions"). The tree's balance ended at round 15 on clk and round 4 on clk_csr. The timing ECO
+made two rounds (``build/nsu_top/eco_top_1.log`` and ``eco_top_2.log``)::
+
+    final        slow  setup WNS    0.06 ns  TNS      0.00 ns  failing     0
+    eco 1        slow  setup WNS   -0.02 ns  TNS     -0.02 ns  failing     1
+    eco: 91 instances new, moved or resized; wires of 167 nets destroyed       (round 1)
+    repaired 2   slow  setup WNS    0.06 ns  TNS      0.00 ns  failing     0
+    eco: 21 instances new, moved or resized; wires of 31 nets destroyed        (round 2)
+    eco 2        slow  setup WNS    0.06 ns  TNS      0.00 ns  failing     0
+    eco 2        slow  hold  WNS    0.24 ns  TNS      0.00 ns  failing     0
+    eco 2        fast  hold  WNS    0.06 ns  TNS      0.00 ns  failing     0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 868457d, before / after the write-back ECO
+   * - top sign-off
+     - 30 and 31 passed; setup +0.061 ns (``desc_access_address[1]`` to the descriptor SRAM's ``A_MEN``,
+       slow corner), hold +0.063 ns (fast corner); routing 0 violations, 34,375 nets; DRC 0 markers (862
+       rules); LVS pass (78,037 instances, 34,377 nets); antenna 0; power 129.1 / 130 mW; IR drop 0.067%
+       (VDD) and 0.057% (VSS); 33,838 placed cells; mutants 96.7% and 100%; coverage 99.31% / 98.22%
+   * - ``make check-clocks``
+     - 108 of 108 / 108 of 108; flat skew, slow corner: clk 0.392 / 0.376 ns, clk_csr 0.275 / 0.275 ns;
+       fast corner: clk 0.158 / 0.153 ns, clk_csr 0.114 / 0.114 ns; mean clk latency 3.367 / 3.372 ns
+       (latest register 3.594 ns)
+   * - ``make check-flat-timing``
+     - 28 of 28 / 28 of 28; setup +0.061 / +0.021 ns, hold +0.063 / +0.063 ns, recovery +1.658 /
+       +1.680 ns, removal +0.223 / +0.223 ns
+   * - ``make check-budgets``
+     - 82 of 82 / 82 of 82; smallest margin 0.389 / 0.386 ns (``bcast_data[55]`` of ``u_partition3``,
+       input minimum, fast corner)
+   * - scan shift
+     - partition 3 chains, top 16 chains, before and after
+   * - four-state reset
+     - 25 of 25 / 25 of 25
+
+The sign-off's DRC of this layout has no M2.a or M2.b marker. The layout of the run of bca8814, which had
+them, differs from this one from the tree stage on, so this run does not show whether they came from the
+missing patches.
+
+Release 1.2
+-----------
+
+Commit 868457d is release 1.2. On the same clone and build folder, after the run above, ``signoff run
+signoff/NAME.toml --release -j 3 --out build/release/NAME`` ran once for each configuration, four at a time
+(03:04 to 03:31 UTC), and ``make handoff THREADS=2`` beside them built ``build/handoff`` with 11 files in each
+of its four folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``signoff run --release`` at 868457d
+   * - signoff/nsu_partition.toml
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, rebuilt, levels, faults
+   * - signoff/nsu_partition_eco.toml
+     - SIGNOFF PASS, 31 passed; not applicable: rebuilt, levels, faults
+   * - signoff/nsu_top.toml
+     - SIGNOFF PASS, 31 passed; not applicable: frozen, rebuilt, faults
+   * - signoff/nsu_top_eco.toml
+     - SIGNOFF PASS, 32 passed; not applicable: rebuilt, faults
+
+The release runs ran 590 of the kit's rules and not its extra rules, which the sign-off leaves out of a
+release of over 10,000 cells; the runs of ``make signoff`` above ran all 862, with 0 markers at all four
+configurations. Their ``record`` check compared the figures with ``runs/signoff.csv`` of the clone, which
+held the rows that the run above had written and that are committed after 868457d.
+
+Open in release 1.2: the write-back ECO moves 512 untouched nets beside the changed ones
+(``signoff/pending``, ``eco_changed_nets_only``), and one mutant of the top and three control mutants of the
+partition survive (caught: top 96.7% and 100%, partition 100% and 85%, above the bars of 85% and 70%).
+
+Noticed in this run and left as it is: the last lines of each ECO round (``eco N`` and the path reports after
+it) went to ``build/nsu_top/power_grid_VSS.rpt``, not to ``eco_timing.rpt``. ``flow/check_supplies.tcl``,
+which the stage sources, sets the variable ``report`` that the stage writes to. The stage's decision reads
+``eco_round.txt``, which it writes under another name, so the rounds were counted correctly; the log of each
+round has every line.

@@ -522,3 +522,12 @@ fast corners. Figures before the clock tree use ideal clocks.
      - routing 6 of 6
      - round 2: 21 cells changed, 31 nets rerouted
      - flow_top_clock_balance.rst
+   * - make signoff from an empty folder on 868457d (flow of 720bfcf)
+     - sign-off: PASS at all four (29, 30, 30, 31)
+     - +0.061 (top), +0.090 (partition)
+     - 0
+     - +0.063 (top), +0.093 (partition)
+     - 0
+     - 0 (DRC and LVS pass at both levels)
+     - flat skew clk 0.392 ns, clk_csr 0.275 ns; own checks all pass; top database the same as the row above
+     - flow_top_clock_balance.rst

@@ -10,7 +10,7 @@ The behaviour at its ports is in the interface document (gaida-nsu interface), s
 Figures read from the build tree are from the run of commit 4d67829, and each names the make target that produced it.
 The release run of commit c6f9643 (release 1.0, ``runs/release_1.0.rst``) rebuilt the same partition byte for byte and gave the same figures before the write-back ECO.
 The figures after the ECO are from the release run and are in section After the write-back ECO.
-The top was laid out again at commit ec27115 for design review E1, with the partition unchanged; where a figure of the top or of the flat design is from that layout, it says so.
+The top was laid out again for design review E1, with the partition unchanged, and the signed-off top with E1 is that of commit 868457d; where a figure of the top or of the flat design is from that layout, it says so.
 Figures that rest on the partition's abstract or Liberty views, or on a typical-only model, are marked as estimates.
 
 Abstract
@@ -188,7 +188,7 @@ A positive margin therefore means that the top keeps within the budget with whic
 The wire to each pin is counted outside the copy, which can only make a margin smaller.
 
 In the run of commit 4d67829 the check passed 82 of 82, and no pin was short in any copy at either corner of either mode.
-On the top of commit ec27115 it passed 82 of 82 as well, with the smallest margin 0.136 ns at ``scan_in[2]`` of ``u_partition0`` in func at the slow corner.
+On the top of commit 868457d it passed 82 of 82 as well, with the smallest margin 0.389 ns at ``bcast_data[55]`` of ``u_partition3`` (input minimum) at the fast corner, in func and in shift.
 It compared 1,224 pin budgets at each corner in func and 1,216 in shift, a budget being one side of one pin in one copy.
 Of the budgets that it did not compare, 24 in func and 32 in shift belong to pins held constant in the flat design, which are ``scan_en``, ``partition_id`` and, in shift, ``rst_n``.
 The others are those of ``ret_flags[2]`` and ``ret_flags[3]`` in each copy, which drive no load in the top.
@@ -356,7 +356,7 @@ The released reset crosses the spine in a cycle of its own and then has a whole 
 At the partition's pin it has the budget of the broadcast ports.
 The partition's sign-off (``make signoff-partition``) gives a recovery slack of 0.822 ns and a removal slack of 0.973 ns from ``rst_n`` at the slow corner in func.
 On the flat layout (``make check-flat-timing``) the worst recovery slack over all 16,578 reset endpoints of both levels is 1.508 ns at the slow corner and 4.830 ns at the fast corner in func, and the worst removal slack is 0.586 ns and 0.172 ns.
-On the top of commit ec27115 (16,580 reset endpoints) they are 2.007 and 5.022 ns for recovery and 0.442 and 0.105 ns for removal.
+On the top of commit 868457d (16,580 reset endpoints) they are 1.658 and 4.884 ns for recovery and 0.716 and 0.223 ns for removal.
 The four-state simulation of the RTL (``make check-reset-x``) passed all 25 of its checks.
 
 The testbench catches a lost or stuck partition reset, but a release one cycle late cannot be seen at the top's ports, because the first broadcast reaches a partition three edges after it leaves reset.
@@ -518,19 +518,20 @@ make handoff                      all four folders built, 11 files each
 
 ``make signoff`` ran the first eighteen of these targets and ended with every part passed.
 
-On commit ec27115, with the top laid out again for design review E1 and the write-back ECO routing the changed nets in place, ``make signoff RECORD=1 THREADS=8`` from an empty build folder gave ``SIGNOFF PASS`` for the partition (29 checks) and for the partition after the ECO (30), and for the top (30) and the top with the changed partition (31), with the top's sign-off timing at setup +0.049 ns and hold +0.039 ns.
-Its own checks passed except ``make check-clocks`` and ``make check-clocks-eco``, 104 of 108 each: the top's flat skew at the slow corner is 0.711 ns on clk and 0.555 ns on clk_csr, over the target of 0.5 ns (``signoff/pending``, ``top_clock_skew``).
-Flat timing passed 28 of 28 before and after the ECO (setup +0.049 and +0.021 ns, hold +0.039 ns), and the budgets 82 of 82 (smallest margin 0.136 and 0.143 ns).
-``signoff run --release`` and ``make handoff`` were not run on this commit.
-From commit a3c31a1 the top's tree stage balances the leaves of ``clk_csr`` as well as ``clk``, and from 720bfcf the top's timing ECO runs in rounds until its extracted timing meets.
-The run of commit bca8814 from an empty build folder met the flat skew target (0.402 ns on clk and 0.272 ns on clk_csr at the slow corner) but failed the top's sign-off on routing and drc, so the top of ec27115 stays the signed-off top with design review E1; the runs are in ``runs/flow_top_clock_balance.rst``.
+On commit 868457d, with the top laid out again for design review E1 and the write-back ECO routing the changed nets in place, ``make signoff RECORD=1 THREADS=8`` from an empty build folder gave ``SIGNOFF PASS`` for the partition (29 checks) and for the partition after the ECO (30), and for the top (30) and the top with the changed partition (31), with the top's sign-off timing at setup +0.061 ns and hold +0.063 ns.
+Every own check passed before and after the ECO: flat timing 28 of 28 (setup +0.061 and +0.021 ns, hold +0.063 ns), the budgets 82 of 82 (smallest margin 0.389 and 0.386 ns), the clocks 108 of 108 (flat skew at the slow corner 0.392 and 0.376 ns on clk, 0.275 ns on clk_csr), scan 3 and 16 chains, and reset 25 of 25.
+The top's tree stage balances the leaves of ``clk`` and ``clk_csr``, and its timing ECO runs in rounds until its extracted timing meets (two rounds at 868457d).
+On the same clone and build folder ``signoff run --release`` passed at all four configurations and ``make handoff`` built its four folders, 11 files each; this is release 1.2.
+The earlier layouts with E1, among them the signed-off top of ec27115 whose flat skew of 0.711 ns on clk missed the target, are in ``runs/flow_top_register_port.rst`` and ``runs/flow_top_clock_balance.rst``.
 
-The top's sign-off passed all 30 of the checks that apply to it, and its ECO configuration all 31.
+In the release run of commit c6f9643, the top's sign-off passed all 30 of the checks that apply to it, and its ECO configuration all 31.
 Its electrical check passed all 19 items, and no pin is over its capacitance limit at any corner.
 The top's timing ECO (``flow/eco_top.tcl``) put one buffer on the data output ``A_DOUT[8]`` of the column SRAM (``u_column_store.u_sram.u_macro``), and the worst pin of the capacitance check is now ``A_DOUT[19]`` of the descriptor SRAM (``u_descriptor_store.u_sram.u_macro``), with 59.97 fF against the limit of 64 fF at the slow corner.
 The top's timing passed, with a worst setup slack of 0.064 ns at the slow corner and a worst hold slack of 0.098 ns at the fast corner, before and after the write-back ECO.
 These slacks are estimates, because the top is timed with the partition's Liberty views.
 Its static IR drop is 0.0525% (0.63 mV) on VDD and 0.0586% (0.703 mV) on VSS, against a limit of 1.5% each (section Supply connection and IR drop).
+
+On the top of commit 868457d the electrical check also passed all 19 items; its worst capacitance is ``A_DOUT[18]`` of the descriptor SRAM, 58.74 fF against 64 fF at the slow corner, and the static IR drop is 0.0668% (0.802 mV) on VDD and 0.0574% (0.689 mV) on VSS.
 
 The following figures are estimates.
 

@@ -479,7 +479,7 @@ The tree builder was not used for these trees: given the band and gate nets to b
 The band tree's root is fed from the middle of the trunk through as many buffers as bring the mean latency of the top's registers to that of the partitions' registers, the partition clock pin's latency plus the partition's own mean insertion delay.
 A gated register arrives up to 1.3 ns after a free one in the same band, so every leaf net that arrives more than 0.3 ns ahead of the latest register of its clock is then given buffers in front of its registers, one more in each round, until a round adds none.
 This is done on ``clk`` and on ``clk_csr``, where the registers behind the clock gates arrive 0.5 ns after the reset and acknowledge synchronisers.
-Each buffer adds about 0.09 ns. The balance ends at its 15th round of the 20 allowed on ``clk`` and at its 4th on ``clk_csr`` (tree stage of ``make signoff RECORD=1`` at a3c31a1).
+Each buffer adds about 0.09 ns. The balance ends at its 15th round of the 20 allowed on ``clk`` and at its 4th on ``clk_csr`` (tree stage of ``make signoff RECORD=1`` at a3c31a1 and at 868457d), and the flat skew of the signed-off top at 868457d is 0.392 ns on ``clk`` and 0.275 ns on ``clk_csr`` at the slow corner (``make check-clocks``).
 The partition's tree comes from the tree builder, and the partition balances its leaves in the same way with a window of 0.24 ns.
 The SRAM branches take their taps from the trunk and the top's tree as before.
 The tree stage measures the clock slew of every tree pin at the typical corner, where the sign-off judges it against 150 ps, and mends a net over the limit before the balance.

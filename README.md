@@ -9,7 +9,7 @@ Each partition owns eight rows in two lanes, each lane with a two-port 256x32 SR
 
 The picture is the top at commit 868457d, with design review E1, before the write-back ECO. `flow/picture.py` drew it with the arguments of `make pictures` from the GDS of that layout (run record "Top: clock leaves balanced on both clocks, and the timing ECO in rounds", section "Sign-off from an empty build folder at 868457d"). Release 1.1's top after the ECO is in [runs/nsu_top_eco_layout.png](runs/nsu_top_eco_layout.png) and before it in [runs/nsu_top_layout.png](runs/nsu_top_layout.png). The partition, which E1 does not change, is in [runs/nsu_partition_layout.png](runs/nsu_partition_layout.png), and after the in-place ECO in [runs/nsu_partition_eco_inplace_layout.png](runs/nsu_partition_eco_inplace_layout.png).
 
-**Status: release 1.2 is commit 868457d. It carries design review E1, is signed off at both levels and on the write-back ECO, and meets every target of the table below except that the write-back ECO still moves 512 untouched nets (signoff/pending, `eco_changed_nets_only`).** E1 (commit c4c7daf) mends a register-port fault: a transfer met by `rst_n` while the clk side's acknowledge was crossing back to clk_csr was acknowledged during the reset, so a write was undone by the reset and a read returned data from before it. `rst_n` now also clears the acknowledge synchroniser through a third reset synchroniser on clk_csr, and the testbench run `reset_main` resets `rst_n` at its minimum length in each clk cycle of a write and of a read. That run fails on the RTL of release 1.1 and passes on the new RTL, at LANES = 2 and 1.
+**Status: release 1.2 is commit 868457d. It carries design review E1, is signed off at both levels and on the write-back ECO, and meets the targets of the table below except two of the write-back ECO's: it moves 512 untouched nets beside the changed ones (signoff/pending, `eco_changed_nets_only`), and most of its new cells lie beside the strips planned for them rather than in them.** E1 (commit c4c7daf) mends a register-port fault: a transfer met by `rst_n` while the clk side's acknowledge was crossing back to clk_csr was acknowledged during the reset, so a write was undone by the reset and a read returned data from before it. `rst_n` now also clears the acknowledge synchroniser through a third reset synchroniser on clk_csr, and the testbench run `reset_main` resets `rst_n` at its minimum length in each clk cycle of a write and of a read. That run fails on the RTL of release 1.1 and passes on the new RTL, at LANES = 2 and 1.
 
 In a fresh clone of 868457d, with `build` a link to an empty folder, `make signoff RECORD=1 THREADS=8` on 15 cores ran every level from RTL to GDS, before and after the write-back ECO, and gave `SIGNOFF PASS nsu_partition` (29 checks), `SIGNOFF PASS nsu_partition_eco` (30), `SIGNOFF PASS nsu_top` (30) and `SIGNOFF PASS nsu_top_eco` (31). Every own check passed, among them `make check-clocks` with 108 of 108: the flat skew at the slow corner is 0.392 ns on clk and 0.275 ns on clk_csr, against 0.5 ns. On the same clone and build folder, `signoff run signoff/NAME.toml --release` then passed at all four configurations (30, 31, 31 and 32 checks), and `make handoff` built its four folders, 11 files each. A release run does not run the kit's extra DRC rules on a layout of over 10,000 cells; the runs of `make signoff` did, with 0 markers at all four configurations. The figures are in the table below, each with its run.
 

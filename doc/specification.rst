@@ -579,7 +579,9 @@ workload        24 back-to-back steps with two events, strobes as close as allow
 events          single, zero and three or more toggles, rotation, a disabled switch that toggles
 load_first      a load, then a first step without and with events
 singular        an isolating pair (SINGULAR, Z kept), then the H-bridge order of picks
-saturate        saturation in the solve, then the limits case (each saturation in a chosen lane)
+saturate        saturation in the solve, then the limits case (each saturation in a chosen lane), then the
+                largest_product case (a sweep that multiplies C = -2^31 by mw = -2^23 at k = 14, the one
+                product that needs all 56 bits, which align must clamp to 2^47 - 1)
 overrun         a stalled current source that forces an overrun, and a wrong column index
 precision       the two cases of section Accuracy
 abort           a load right after a strobe, in front of the step's currents

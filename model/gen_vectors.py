@@ -303,6 +303,59 @@ def first_sweep_overflow(z_row, record, i):
     return False
 
 
+# LARGEST PRODUCT
+
+# A synthetic Z whose ground-switch column holds -2^31 in rows 1, 5 and 30 (lanes 0 and 1 of partition 0 and
+# lane 1 of partition 3). Opening the switch leaves M00 = 16, so the row scaling of those rows saturates at
+# -2^47: w's mantissa is -2^23 and its shift 24. The sweep of each of those rows then multiplies -2^23 by a
+# column entry of -2^31 at a left shift of 14. That product, +2^54, is the only one of the 32 x 24 multiplier
+# that needs all 56 bits, and the alignment must saturate it to 2^47 - 1. The quiet step after it solves the
+# updated rows again.
+PRODUCT_GROUND = 16
+PRODUCT_ROWS = (1, 5, 30)
+PRODUCT_M00 = 16
+
+
+def largest_product_inverse(rng):
+    z = np.diag(rng.integers(1 << 23, 1 << 24, NODES))
+    coupling = np.triu(rng.integers(-(1 << 16), 1 << 16, (NODES, NODES)), 1)
+    z += coupling + coupling.T
+    z[:, PRODUCT_GROUND] = 0
+    z[PRODUCT_GROUND, :] = 0
+    z[PRODUCT_GROUND, PRODUCT_GROUND] = (1 << 30) + 4321
+    for i in PRODUCT_ROWS:
+        z[i, PRODUCT_GROUND] = z[PRODUCT_GROUND, i] = -(1 << 31)
+    return [int(value) & 0xFFFFFFFF for value in z.ravel()]
+
+
+def largest_product():
+    rng = np.random.default_rng(1010)
+    inverse = largest_product_inverse(rng)
+    ground_r = signed(inverse[NODES * PRODUCT_GROUND + PRODUCT_GROUND], 32) - PRODUCT_M00
+    descriptors = [encode_descriptor(ground_r, PRODUCT_GROUND, 0, True)]
+    descriptors += [encode_descriptor((1 << 31) - 1, 0, 0, True)] * (SWITCHES - 1)
+    base = 0b1
+    gates = [base, flip(base, 0), flip(base, 0)]
+    blocks = random_blocks(rng, len(gates))
+    case = Case(name="largest_product", descriptors=descriptors, inverse=inverse, enable=0b1, base=base, scale=0,
+                steps=gates, kinds=[0] * len(gates), currents=[beat for block in blocks for beat in block])
+    case.scale = fitting_shift(case)
+    result = replay(case, NsuModel())
+    fill_expected(case, result)
+
+    planned = [0, SATURATED, 0]
+    for s, (found, wanted) in enumerate(zip(case.flags, planned)):
+        if found != wanted:
+            raise AssertionError(f"largest_product step {s}: flags {flag_text(found)}, planned {flag_text(wanted)}")
+    record = result.records[1]
+    if record.matrix[0][0] != PRODUCT_M00:
+        raise AssertionError(f"largest_product step 1: M00 is {record.matrix[0][0]}, not {PRODUCT_M00}")
+    for i in PRODUCT_ROWS:
+        if record.mw[i][0] != -(1 << 23) or record.sw[i][0] != 24 or record.columns[i][0] != -(1 << 31):
+            raise AssertionError(f"largest_product step 1: row {i} does not multiply -2^31 by -2^23 at shift 14")
+    return case
+
+
 # OVERRUN AND INDEX
 
 def overrun():
@@ -370,6 +423,7 @@ BUILDERS = {
     "singular": singular,
     "saturate": saturate,
     "limits": limits,
+    "largest_product": largest_product,
     "overrun": overrun,
     "precision": precision,
     "abort": abort,

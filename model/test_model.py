@@ -55,9 +55,25 @@ def clamping_sweep_row(z_row, mw, sw, columns):
     return updated, False
 
 
-def replay_variant(monkeypatch, case, scaling="half up", lanes=2):
+# The alignment with the top nine bits of its saturated value taken from product bit 54, not the sign bit 55. The
+# two differ only for +2^54, the product of -2^31 and -2^23.
+def wrapping_align(align):
+    def variant(p, k):
+        value, clamped = align(p, k)
+        if clamped and k >= 0:
+            word = p & ((1 << 56) - 1)
+            high = ((1 << 9) - 1) << 47 if word >> 54 & 1 else 0
+            low = 0 if word >> 55 & 1 else (1 << 47) - 1
+            value = nsu_model.signed(high | low, 56)
+        return value, clamped
+    return variant
+
+
+def replay_variant(monkeypatch, case, scaling="half up", lanes=2, saturation="sign"):
     if scaling == "truncate":
         monkeypatch.setattr(nsu_model, "voltage_scaling", truncating_scaling)
+    if saturation == "bit 54":
+        monkeypatch.setattr(nsu_model, "align", wrapping_align(nsu_model.align))
     return compare(case, replay(case, NsuModel(lanes=lanes)))
 
 
@@ -285,6 +301,12 @@ def test_wrong_rounding_is_caught(monkeypatch):
     mismatches = replay_variant(monkeypatch, read_case(CASES / "workload"), scaling="truncate")
     assert mismatches
     assert all("beat" in line for line in mismatches)
+
+
+def test_wrapped_saturation_is_caught(monkeypatch):
+    mismatches = replay_variant(monkeypatch, read_case(CASES / "largest_product"), saturation="bit 54")
+    assert mismatches
+    assert all(line.startswith(("step 1 beat", "step 2 beat")) for line in mismatches)
 
 
 def test_precision_case_against_double():

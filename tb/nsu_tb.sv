@@ -1810,6 +1810,7 @@ module nsu_tb;
       "saturate": begin
         scenario::run_vectors_paced("saturate");
         scenario::run_vectors_paced("limits");
+        scenario::run_vectors_paced("largest_product");
       end
       "overrun": scenario::run_vectors_paced("overrun");
       "precision": scenario::run_vectors_paced("precision");
